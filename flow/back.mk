@@ -17,36 +17,38 @@ define mode_timing
 	done
 endef
 
-.PHONY: flow-stitch flow-cts flow-route flow-final flow-scan-check
+.PHONY: flow-cts flow-stitch flow-repair flow-route flow-final flow-scan-check
 
-flow-stitch: $(FLOW_DB)/8_stitch.odb
-flow-cts: $(FLOW_DB)/10_repair.odb
+flow-cts: $(FLOW_DB)/8_cts.odb
+flow-stitch: $(FLOW_DB)/9_stitch.odb
+flow-repair: $(FLOW_DB)/10_repair.odb
 flow-route: $(FLOW_DB)/11_route.odb
 flow-final: $(FLOW_DB)/final.odb
 
-$(FLOW_STAMPS)/stitch.sha: $(FLOW_DB)/7_place.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/place.sha flow/stages/scan_stitch.tcl)
-$(FLOW_STAMPS)/cts.sha: $(FLOW_DB)/8_stitch.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/stitch.sha flow/stages/cts.tcl $(BACK_STAGES) $(wildcard flow/sdc/*.sdc))
-$(FLOW_STAMPS)/repair.sha: $(FLOW_DB)/9_cts.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/cts.sha flow/stages/repair.tcl flow/stages/shift_hold.tcl)
+$(FLOW_STAMPS)/cts.sha: $(FLOW_DB)/7_place.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/place.sha flow/stages/cts.tcl $(BACK_STAGES) $(wildcard flow/sdc/*.sdc))
+$(FLOW_STAMPS)/stitch.sha: $(FLOW_DB)/8_cts.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/cts.sha flow/stages/scan_stitch.tcl)
+$(FLOW_STAMPS)/repair.sha: $(FLOW_DB)/9_stitch.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/stitch.sha flow/stages/repair.tcl flow/stages/shift_hold.tcl)
 $(FLOW_STAMPS)/route.sha: $(FLOW_DB)/10_repair.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/repair.sha flow/stages/route.tcl)
 $(FLOW_STAMPS)/finish.sha: $(FLOW_DB)/11_route.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/route.sha flow/stages/finish.tcl flow/stages/image.py)
 
-# Scan chains, checked on the stitched database against their description
-$(FLOW_DB)/8_stitch.odb: $(FLOW_STAMPS)/stitch.sha
-	$(OPENROAD_RUN) flow/stages/scan_stitch.tcl > $(FLOW_LOGS)/8_stitch.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_stitch.log; exit 1)
-	grep "^scan: [0-9]" $(FLOW_LOGS)/8_stitch.log
-	openroad -no_init -python -exit scripts/check_scan.py $@ $(FLOW_BUILD)/scan_chains.json > $(FLOW_LOGS)/8_scan_check.log 2>&1 \
-		|| (grep -E "^(FAIL|scan:)" $(FLOW_LOGS)/8_scan_check.log; rm -f $@; exit 1)
+# Clock trees
+$(FLOW_DB)/8_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(OPENROAD_RUN) flow/stages/cts.tcl > $(FLOW_LOGS)/8_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_cts.log; exit 1)
+	grep "^cts:" $(FLOW_LOGS)/8_cts.log
 
-# Clock trees, then repair at both corners
-$(FLOW_DB)/9_cts.odb: $(FLOW_STAMPS)/cts.sha
-	$(OPENROAD_RUN) flow/stages/cts.tcl > $(FLOW_LOGS)/9_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/9_cts.log; exit 1)
-	grep "^cts:" $(FLOW_LOGS)/9_cts.log
+# Scan chains by clock-tree leaf, checked on the stitched database against their description
+$(FLOW_DB)/9_stitch.odb: $(FLOW_STAMPS)/stitch.sha
+	$(OPENROAD_RUN) flow/stages/scan_stitch.tcl > $(FLOW_LOGS)/9_stitch.log 2>&1 || (tail -20 $(FLOW_LOGS)/9_stitch.log; exit 1)
+	grep "^scan: [0-9]" $(FLOW_LOGS)/9_stitch.log
+	openroad -no_init -python -exit scripts/check_scan.py $@ $(FLOW_BUILD)/scan_chains.json > $(FLOW_LOGS)/9_scan_check.log 2>&1 \
+		|| (grep -E "^(FAIL|scan:)" $(FLOW_LOGS)/9_scan_check.log; rm -f $@; exit 1)
 
+# Repair at both corners
 $(FLOW_DB)/10_repair.odb: $(FLOW_STAMPS)/repair.sha
 	$(OPENROAD_RUN) flow/stages/repair.tcl > $(FLOW_LOGS)/10_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/10_repair.log; exit 1)
 	grep "^repair:" $(FLOW_LOGS)/10_repair.log

@@ -6,13 +6,13 @@ CHECKS_BUILD ?= build/checks
 CHECK_NETLIST ?= $(FLOW_DB)/final.v
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.json
 
-.PHONY: checks scan-shift four-state four-state-netlist vt-mix checks-bad
+.PHONY: checks scan-shift four-state four-state-netlist vt-mix bist-tap checks-bad
 
-checks: scan-shift four-state four-state-netlist vt-mix
+checks: scan-shift four-state four-state-netlist vt-mix bist-tap
 
 # The final netlist comes with the final database, the chain description with the stitched one.
 $(FLOW_DB)/final.v: $(FLOW_DB)/final.odb
-$(FLOW_BUILD)/scan_chains.json: $(FLOW_DB)/8_stitch.odb
+$(FLOW_BUILD)/scan_chains.json: $(FLOW_DB)/9_stitch.odb
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work $(CHECKS_BUILD)/scan_shift
@@ -26,9 +26,12 @@ four-state-netlist: $(CHECK_NETLIST)
 vt-mix: $(CHECK_NETLIST)
 	python3 scripts/vt_mix.py $(CHECK_NETLIST)
 
+bist-tap: $(CHECK_NETLIST)
+	scripts/bist_tap.sh --netlist $(CHECK_NETLIST) --work $(CHECKS_BUILD)/bist_tap
+
 # Each check on a deliberately bad input. The target passes only when every one of them fails for the
 # planted reason, so that a check which cannot run does not count. The RTL copy loses the reset of the
-# ring's shift register.
+# ring's shift register, and the BIST run reads bit 5 of u_lct as 1.
 BAD_RTL = $(CHECKS_BUILD)/bad_rtl
 
 checks-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
@@ -45,4 +48,8 @@ checks-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
 		cat $(CHECKS_BUILD)/four_state_bad.log; grep -q "^four_state: ring_out is x" $(CHECKS_BUILD)/four_state_bad.log
 	python3 scripts/vt_mix.py $(CHECK_NETLIST) --limit 1 > $(CHECKS_BUILD)/vt_mix_bad.log; \
 		cat $(CHECKS_BUILD)/vt_mix_bad.log; grep -q "^vt_mix: FAIL" $(CHECKS_BUILD)/vt_mix_bad.log
+	scripts/bist_tap.sh --netlist $(CHECK_NETLIST) --work $(CHECKS_BUILD)/bist_tap_bad \
+		--plusargs "+stuck_macro=u_lct +stuck_bit=5" > $(CHECKS_BUILD)/bist_tap_bad.log; \
+		cat $(CHECKS_BUILD)/bist_tap_bad.log; grep -q "^bist_tap: u_lct fail$$" $(CHECKS_BUILD)/bist_tap_bad.log \
+		&& grep -q "^bist_tap: FAIL$$" $(CHECKS_BUILD)/bist_tap_bad.log
 	@echo "checks-bad: every check failed on its bad input"

@@ -1,5 +1,5 @@
 # Sign-off configuration of keelung_bpu, one flat level
-include = "signoff/keelung_bpu.limits.toml"
+include = ["signoff/keelung_bpu.limits.toml", "signoff/keelung_bpu_bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -33,6 +33,11 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
+# Bumps: the power grid stage writes their feed points on M9, and the committed copy must match the build
+[[rebuilt]]
+committed = "signoff/keelung_bpu_bumps.toml"
+built = "$flow/keelung_bpu_bumps.toml"
+
 # Activity of the sustained workload over its trained window
 [power]
 workload = "test=workload"
@@ -56,6 +61,11 @@ reason = "instructions are four bytes, so the two low address bits are always ze
 what = "unread_input"
 names = ["rt_commit_tag"]
 reason = "the predictor always commits its oldest entry; the tag is the core's protocol field (interface, Retire port)"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock; they are transparent while their launching clock is low and only matter in shift"
 
 # Clock-domain crossings (test and control chapter, Crossings)
 [[crossing]]

@@ -1,7 +1,7 @@
 # Legalized placement and clock trees for clk, ring_clk and tck, with the macros clocked early
 
 source flow/stages/corners.tcl
-read_db $::env(FLOW_DB)/8_stitch.odb
+read_db $::env(FLOW_DB)/7_place.odb
 set block [ord::get_db_block]
 read_sdc flow/sdc/keelung_bpu_flow.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -71,21 +71,25 @@ while {[llength $queue]} {
 }
 if {![llength $candidates]} { error "cts: no buffers in the clk tree" }
 
-# Each macro gets its own buffer, since its two clock pins load 50 fF. The buffer's input goes to the tree net
-# whose arrival plus the buffer's delay is nearest the flops' mean less the lead, with 0.2 ps charged per um
-# of wire. The buffer's delay is guessed first and measured for the second choice.
-proc nearest_net {candidates target x y} {
+# Each macro gets its own buffer, since its two clock pins load 50 fF. The buffer's input goes to a tree net
+# that reaches the buffer no later than the flops' mean less the lead, counting 0.4 ps per um of wire, and
+# leaves the least delay to make up, with another 0.2 ps charged per um. Buffers in front of it then make up
+# the rest, since tree levels lie 20 to 40 ps apart.
+proc earlier_net {candidates target x y} {
     set best ""
     set best_cost 0
     foreach candidate $candidates {
         lassign $candidate net arrival net_x net_y
         set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double([[ord::get_db_block] getDefUnits])}]
-        set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+        set reach [expr {$arrival + 0.4 * $distance}]
+        if {$reach > $target} continue
+        set cost [expr {$target - $reach + 0.2 * $distance}]
         if {$best eq "" || $cost < $best_cost} {
             set best $net
             set best_cost $cost
         }
     }
+    if {$best eq ""} { error "cts: no tree net reaches ($x, $y) by [format %.1f $target] ps" }
     return $best
 }
 
@@ -103,20 +107,58 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
-    [$buffer findITerm A] connect [nearest_net $candidates [expr {$target - 20.0}] $x $y]
-    lappend macro_buffers $buffer
+    [$buffer findITerm A] connect [earlier_net $candidates [expr {$target - 20.0}] $x $y]
+    lappend macro_buffers [list $buffer [lindex $pins 0]]
 }
 estimate_parasitics -placement
-foreach buffer $macro_buffers {
+foreach entry $macro_buffers {
+    lassign $entry buffer pin
     set input [$buffer findITerm A]
     set source_net [$input getNet]
     set delay [expr {[slow_arrival "[$buffer getName]/Y"] - [slow_arrival "[$buffer getName]/A"]}]
     lassign [$input getAvgXY] found x y
-    set better [nearest_net $candidates [expr {$target - $delay}] $x $y]
+    set better [earlier_net $candidates [expr {$target - $delay}] $x $y]
     if {$better ne $source_net} {
         $input disconnect
         $input connect $better
     }
+}
+
+# Delay buffers in front of a clock pin until the arrival at a load is within half a buffer of the target
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc delay_to_target {input load_name target master} {
+    set block [ord::get_db_block]
+    lassign [$input getAvgXY] found x y
+    set step 12.0
+    set count 0
+    estimate_parasitics -placement
+    set late [expr {$target - [slow_arrival $load_name]}]
+    while {$late > $step / 2 && $count < 8} {
+        set name "[[$input getInst] getName]_delay_$count"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        set source_net [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm A] connect $source_net
+        [$buffer findITerm Y] connect $net
+        set input [$buffer findITerm A]
+        incr count
+        estimate_parasitics -placement
+        set before $late
+        set late [expr {$target - [slow_arrival $load_name]}]
+        set step [expr {$before - $late}]
+    }
+    return $count
+}
+foreach entry $macro_buffers {
+    lassign $entry buffer pin
+    set load_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set count [delay_to_target [$buffer findITerm A] $load_name $target $delay_master]
+    puts "cts: $count delay buffers ahead of [$buffer getName]"
 }
 
 # In shift the tester pulses clk and ring_clk from one source, and the SDC keeps their hold checks there.
@@ -168,4 +210,4 @@ report_clock_skew -hold
 # Legalize the macro and ring delay buffers
 detailed_placement
 check_placement
-write_db $::env(FLOW_DB)/9_cts.odb
+write_db $::env(FLOW_DB)/8_cts.odb

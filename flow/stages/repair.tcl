@@ -1,7 +1,7 @@
 # Setup and hold repair at the slow and fast corners together, against the built tree
 
 source flow/stages/corners.tcl
-read_db $::env(FLOW_DB)/9_cts.odb
+read_db $::env(FLOW_DB)/9_stitch.odb
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 

@@ -1,8 +1,8 @@
-# Scan chains stitched by placement, with lockup latches where a chain changes clock
+# Scan chains stitched by placement and clock-tree leaf, with lockup latches where a chain changes clock
 
 package require json::write
 
-read_db $::env(FLOW_DB)/7_place.odb
+read_db $::env(FLOW_DB)/8_cts.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
@@ -129,49 +129,81 @@ proc serpentine {entries row_height upward} {
     }
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 {*}[expr {$upward ? {} : {-decreasing}}] $keyed]
-    return [lmap entry $keyed { lindex $entry 2 }]
+    return [group_by_leaf [lmap entry $keyed { lindex $entry 2 }]]
+}
+
+# Flops on one leaf of the tree stay together, in the order in which the serpentine first meets the leaf.
+# A shift path between two flops of one leaf sees almost no skew, so it needs no hold buffer.
+proc group_by_leaf {order} {
+    set leaves {}
+    foreach inst $order {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    return [concat {*}[dict values $leaves]]
 }
 
 # Order of each chain: up the left half of its strip and down the right half, so that it ends beside its scan_in.
-# The ring chain climbs its whole strip instead, hands over to the ring flops at the top, and returns in one hop.
+# The ring chain takes the ring flops at the top of its strip, between the two halves, so that it crosses to
+# ring_clk and back and still ends on a clk flop, which is what the scan_out port is timed against.
+proc nearest_walk {here insts} {
+    set order {}
+    while {[llength $insts]} {
+        set best -1
+        set best_distance 0
+        set index 0
+        foreach inst $insts {
+            lassign [center $inst] x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set inst [lindex $insts $best]
+        lappend order $inst
+        set here [center $inst]
+        set insts [lreplace $insts $best $best]
+    }
+    return $order
+}
+
+proc is_first_stage {inst} {
+    return [regexp {sync[^.]*\.stage1} [$inst getName]]
+}
+
 set orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lindex $strips $chain]
-    if {$chain == $ring_chain} {
-        set order [serpentine $strip $row_height 1]
-        set here [center [lindex $order end]]
-        set left $ring_flops
-        while {[llength $left]} {
-            set best -1
-            set best_distance 0
-            set index 0
-            foreach inst $left {
-                lassign [center $inst] x y
-                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
-                if {$best < 0 || $distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
-                incr index
-            }
-            set inst [lindex $left $best]
-            lappend order $inst
-            set here [center $inst]
-            set left [lreplace $left $best $best]
-        }
-    } else {
-        set middle [lindex $strip [expr {[llength $strip] / 2}] 0]
-        set up {}
-        set down {}
-        foreach entry $strip {
-            if {[lindex $entry 0] < $middle} { lappend up $entry } else { lappend down $entry }
-        }
-        set order [concat [serpentine $up $row_height 1] [serpentine $down $row_height 0]]
+    set middle [lindex $strip [expr {[llength $strip] / 2}] 0]
+    set up {}
+    set down {}
+    foreach entry $strip {
+        if {[lindex $entry 0] < $middle} { lappend up $entry } else { lappend down $entry }
     }
+    set order [serpentine $up $row_height 1]
+    if {$chain == $ring_chain} {
+        set order [concat $order [nearest_walk [center [lindex $order end]] $ring_flops]]
+    }
+    set order [concat $order [serpentine $down $row_height 0]]
 
-    # A synchronizer's first stage may go metastable in capture, so it never ends a chain.
+    # A synchronizer's first stage may go metastable in capture, so it never ends a chain, and it never drives
+    # a lockup latch, since its output must reach only its second stage outside shift.
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+        set inst [lindex $order $index]
+        set next [lindex $order $index+1]
+        set on_ring [expr {[lsearch -exact $ring_flops $inst] >= 0}]
+        if {$on_ring == ([lsearch -exact $ring_flops $next] >= 0) || ![is_first_stage $inst]} continue
+        for {set earlier [expr {$index - 1}]} {$earlier > 0} {incr earlier -1} {
+            if {![is_first_stage [lindex $order $earlier]]} break
+        }
+        set partner [lindex $order $earlier]
+        if {$on_ring != ([lsearch -exact $ring_flops $partner] >= 0)} { error "scan: no flop to swap with [$inst getName]" }
+        set order [lreplace $order $earlier $earlier $inst]
+        set order [lreplace $order $index $index $partner]
+    }
     for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
-        if {![regexp {sync[^.]*\.stage1} [[lindex $order $index] getName]]} break
+        if {![is_first_stage [lindex $order $index]]} break
     }
     if {$index != [llength $order] - 1} {
         set order [concat [lrange $order 0 $index-1] [lrange $order $index+1 end] [list [lindex $order $index]]]
@@ -307,5 +339,21 @@ puts $file $description
 close $file
 
 puts "scan: $total flops in $chain_count chains of $base to [expr {$base + ($extra > 0)}], $lockups lockup latches, [llength $unscanned] flops unscanned"
+
+# Leaf changes along the chains
+set changes 0
+foreach order $orders {
+    set previous_leaf ""
+    foreach inst $order {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr changes }
+        set previous_leaf $leaf
+    }
+}
+puts "scan: $changes changes of clock-tree leaf along the chains"
+
+# Lockup latches and port buffers onto rows
 global_connect
-write_db $::env(FLOW_DB)/8_stitch.odb
+detailed_placement
+check_placement
+write_db $::env(FLOW_DB)/9_stitch.odb
