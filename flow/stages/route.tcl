@@ -15,12 +15,14 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Layer adjustments
-# M2 and M3 keep a third and a quarter of their capacity for the router's pin access. The macros block M1
+# Run 4 left M2 and M3 at 54% and 47% of their derated capacity while M5 and M7 stayed under 20%, and the
+# detailed router spent half an hour a pass on M2 end-of-line and short markers. M2 and M3 therefore keep
+# half and a third of their tracks for pin access, which moves the longer wires up. The macros block M1
 # to M4, so over the line-predictor cluster and the counter row only M6 runs horizontally, and the corner's
 # wires to the far leg have no other way across. M6 and M7 therefore get no reserve.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.0
 
@@ -30,9 +32,10 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # The ASAP7 technology LEF has no antenna rules, so this check has nothing to find and no diode is inserted.
 check_antennas -report_file $reports/antennas.rpt
+write_db $::env(FLOW_DB)/11_global_route.odb
 
 # Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 30 -verbose 1
 
 # Fill cells only: decaps placed after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
