@@ -3,10 +3,11 @@
 SIGNOFF_CONFIG = signoff/keelung_bpu.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all views cases function early ci clean
+.PHONY: all views cases function early ci signoff clean
 all: flow-place
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # Run-time macro view for power and sign-off
@@ -30,5 +31,13 @@ early: views $(FLOW_DB)/7_place.odb
 # What CI runs on every landing
 ci: function flow-place early flow-check
 
+# Every result from a clean checkout to GDS, then the sign-off command and the own checks.
+# It takes hours, so CI leaves it out. Every step runs, and the target fails if any of them failed.
+signoff: views flow-final flow-views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) -k flow-check flow-scan-check checks || status=1; \
+	exit $$status
+
 clean: flow-clean
-	rm -rf $(SIGNOFF_OUT)
+	rm -rf $(SIGNOFF_OUT) $(VIEWS)

@@ -168,7 +168,7 @@ module four_state_tb;
       tap_step(index == 3, instruction[index]);
     end
 
-    // Update-IR to Shift-DR
+    // Exit1-IR through Update-IR to Shift-DR
     tap_step(1'b1, 1'b0);
     tap_step(1'b1, 1'b0);
     tap_step(1'b0, 1'b0);
