@@ -62,8 +62,8 @@ First review
        line-predictor macros outside the port-register window.
      - high
      - Macro clock pins about 30 ps early against the flops.
-     - clock tree stage on the 40-entry placement: macros 28 to 35 ps early,
-       no hold buffer on a macro pin; open on the 56-entry design
+     - clock tree stage of run ``r05_leaf_scan_route``: macros 27 to 40 ps
+       ahead of the flops' mean arrival at SS
    * - R6
      - Seven macros and four channels did not fit under the 95 um notch edge.
      - high

@@ -35,13 +35,13 @@ Bring-up
 
 #. Hold ``rst_n``, ``ring_rst_n`` and ``trst_n`` low until every clock has
    given eight edges; the synchronizers have no reset. The minimum length of
-   each reset alone is in ``test.rst``.
+   each reset alone is in *Keelung-BPU test and control*, section Resets.
 #. After ``rst_n`` rises, the block clears all eleven macros in 129 cycles and
    then raises ``rt_ready``.
 #. Send a retire flush with the first fetch address. The block presents
    pointers from then on.
 
-The cache must follow the pointer protocol of ``interface.rst``: one return
+The cache must follow the pointer protocol of *Keelung-BPU interface*: one return
 per taken pointer, in order, no earlier than two cycles after it was taken,
 ``ic_rsp_badway`` for a predicted way that does not hold the block, no return
 for pointers dropped by a restart, and all blocks in flight dropped when
@@ -64,6 +64,41 @@ chains between ``scan_in[i]`` and ``scan_out[i]`` with ``scan_en`` and
 Hand-off views
 --------------
 
-GDS, LEF, Liberty, the final netlist, SPEF and the SDC by mode are not built
-yet; the routed block does not exist in a clean state. The SDC files are
-``flow/sdc/keelung_bpu_func.sdc``, ``_shift.sdc`` and ``_bist.sdc``.
+``make flow-views`` writes them into ``build/flow/views/`` from the final
+database, each in an OpenROAD session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``keelung_bpu.gds``
+     - routed and filled layout; the register files are empty cells
+       (``fakeregfile_128x64``)
+   * - ``keelung_bpu.lef``
+     - abstract with every port, and VDD and VSS as pins on the M9 straps
+   * - ``keelung_bpu.v``
+     - final netlist, without fill and tap cells
+   * - ``keelung_bpu_func_slow.lib``, ``keelung_bpu_func_fast.lib``
+     - timing models at SS and FF in functional mode
+   * - ``keelung_bpu_slow.spef``, ``keelung_bpu_fast.spef``
+     - extracted parasitics
+   * - ``keelung_bpu_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - constraints by mode, with the clocks propagated
+
+Points to note when the block is placed:
+
+- LEF has no L-shaped outline, so the abstract's ``SIZE`` is the bounding
+  box. The notch holds no shape of the block on any layer, and the tag array
+  goes there inside that box.
+- The abstract has no M9 obstruction, because every M9 shape is a supply
+  strap. Bumps land on those straps: VDD at (25, 25), (125, 25) and (75, 75)
+  um and VSS at (75, 25), (175, 25) and (25, 75) um from the lower left
+  corner of the box, on a 50 um grid.
+- Time the models with propagated clocks. With ideal clocks, OpenSTA takes
+  the model's own clock latency off every arc, and at the fast corner it takes
+  the slow corner's.
+- The models carry no OCV derate, and VDD and VSS appear in them as plain
+  pins. The SS and FF SPEF files are equal, because the kit's extraction
+  rules have one RC corner.

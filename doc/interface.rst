@@ -6,8 +6,8 @@ fetch pointer per cycle to the cache, tells decode which queue entry and exit
 slot each delivered block has, takes branch resolutions from execute and
 commits from retire, and is controlled through a register ring and a JTAG TAP.
 This document gives what is seen at the ports, fully enough to verify the
-block from. The pipeline behind the ports is in the plan (``plan.rst``), and
-the TAP, ring, BIST and reset details are in ``test.rst``.
+block from. The pipeline behind the ports is in *Keelung-BPU plan*, and
+the TAP, ring, BIST and reset details are in *Keelung-BPU test and control*.
 
 All ``ic_``, ``ex``, ``rt_`` and ``dec_`` ports are synchronous to the rising
 edge of ``clk``. Every input is registered on entry, except ``ic_stall``, and
@@ -64,11 +64,11 @@ Ports
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - 
      - 1
-     - IEEE 1149.1 test access port (see ``test.rst``)
+     - IEEE 1149.1 test access port (see *Keelung-BPU test and control*)
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``, ``ring_out``
      - 
      - 1
-     - control ring on ``ring_clk`` (see ``test.rst``)
+     - control ring on ``ring_clk`` (see *Keelung-BPU test and control*)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16

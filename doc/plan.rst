@@ -10,8 +10,8 @@ what each block was predicted with, so that execute can check its branches
 against it and retire can train the tables. The block is one flat level in
 ASAP7 at 900 MHz (1.111 ns), with eleven 128x64 register-file macros.
 
-The ports and their protocol are in ``interface.rst``. TAP, ring, BIST,
-resets and clock crossings are in ``test.rst``.
+The ports and their protocol are in *Keelung-BPU interface*. TAP, ring, BIST,
+resets and clock crossings are in *Keelung-BPU test and control*.
 
 Pipeline
 --------
@@ -183,7 +183,7 @@ one after, so the macro select is off the address path.
 After every core reset, and at the end of BIST, all rows of all eleven macros
 are zero: the line predictor is empty, every counter is 0, and every local
 history is 0. The clear pass that does this after reset takes 128 cycles (see
-``test.rst``), and ``rt_ready`` rises after it.
+*Keelung-BPU test and control*), and ``rt_ready`` rises after it.
 
 Direction lookup
 ----------------
@@ -398,7 +398,7 @@ The core reset (``rst_n``) clears every register of the predictor. The clear
 pass then writes zero to every macro row, and ``rt_ready`` rises. Until the
 first retire flush the pointer port is idle. BIST does the same: the predictor
 is held in reset while it runs, and restarts with a retire flush. The other
-resets are in ``test.rst``.
+resets are in *Keelung-BPU test and control*.
 
 Latencies
 ---------
@@ -494,6 +494,13 @@ the line-predictor macros, which capture paths from ``ic_stall``, inside the
 5% window that sign-off allows registers on port paths. ``ring_clk`` and
 ``tck`` have small trees of their own by the short edge.
 
+The tree builder would balance the macros against the flops, so the clock
+tree stage takes the macro clock pins off ``clk`` first and adds them back
+after the tree is built. Each macro gets a BUFx8 whose input goes to a tree
+net that reaches it early enough, and BUFx2 delay buffers in front of it
+make up the rest. In run ``r05_leaf_scan_route`` the macros land 27 to 40 ps
+ahead of the flops' mean arrival of 274 ps at the slow corner.
+
 Every queue entry is clocked through its own ICG, whose test enable is
 ``scan_en`` or ``test_mode``. The register that feeds the entries stays on the
 free clock, so no gated register samples another gated register.
@@ -502,20 +509,29 @@ Power grid
 ----------
 
 M1 and M2 rails, straps on M5 (10.8 um pitch), M6 (5.4 um) and M7, and an
-M8 and M9 mesh of 1.6 um straps on an 8 um pitch under the bumps. Denser M5
-and M6 straps crowded the macro channels in global routing (run
-``r03_back_half_40``).
+M8 and M9 mesh under the bumps. Denser M5 and M6 straps crowded the macro
+channels in global routing (run ``r03_back_half_40``). The M8 and M9 straps
+are 2 um wide, the deck's maximum, with the 1 um spacing that wide metal
+needs, so each net has a 2 um strap every 6 um on both layers.
 Bumps are a 50 um checkerboard of VDD and VSS over the L and never over the
-notch. The requirement is 3% static drop per rail at 1.25 times the
-workload's power. Static drop is linear in current, so the limit at the
-workload's own power is 3% / 1.25 = 2.4%, which the locked limits hold. Each
-macro counts 1.5 mW, so the macros alone count 16.5 mW.
+notch, the first one 25 um in from the lower left corner. The power grid
+stage writes their feed points (every M9 strap under a 16 um pad, every
+4 um) to ``signoff/keelung_bpu_bumps.toml``, which sign-off reads.
 
-The block is small for a 50 um bump pitch: each net gets three bumps. An
-estimate on the placed block (run ``r04_back_half_56``) drops 3.9% on VDD and
-4.9% on VSS at 30.7 mW, well over the limit, while the grid fed from every M9
-node drops about 1.3%. The drop is set by the few feed points, so the open
-question is the bump plan over the block, not the block's grid.
+The requirement is 3% static drop per rail at 1.25 times the workload's
+power. Static drop is linear in current, so the limit at the workload's own
+power is 3% / 1.25 = 2.4%, which the locked limits hold. Each macro counts
+1.5 mW, so the macros alone count 16.5 mW.
+
+The block is small for a 50 um bump pitch: each net gets three bumps, and
+one VSS bump sits on the right edge with half its pad outside the block.
+With 1.6 um straps on an 8 um pitch, an estimate on the placed block (run
+``r04_back_half_56``, 30.7 mW) dropped 3.9% on VDD and 4.9% on VSS. The
+wider straps bring the same estimate to 2.1% and 3.2% (run
+``r05_leaf_scan_route``). The worst VSS points are the counter-row macros,
+50 um from the nearest VSS bumps. Moving the bump grid by 12 or 13 um in
+either direction, or swapping the nets, only moves the worst point (3.2% to
+5.4% on the worse net), so the bump origin stays.
 
 Scan
 ----
@@ -525,6 +541,12 @@ Every flop on ``clk`` and ``ring_clk`` becomes a scan flop (6,390 in run
 asynchronous resets. The 67 ``tck`` flops stay out of the chains. Sixteen
 chains of 399 or 400 flops are stitched by placement in strips from
 ``scan_in`` on the bottom edge to ``scan_out`` beside it, turning back at the
-notch. A DLLx1 lockup latch, clocked by the launching clock, sits at every
+notch. The chains are stitched after the clock tree is built, and within a
+strip the flops of one tree leaf follow each other, because a shift path
+between two leaves needs hold buffers at the fast corner. Leaves under the
+queue's clock gates spread over about 34 um, so the grouping only works
+inside a strip: in run ``r05_leaf_scan_route`` the chains change leaf 2,993
+times, and 844 hold buffers sit on scan inputs, against 1,631 when the
+chains were stitched before the tree. A DLLx1 lockup latch, clocked by the launching clock, sits at every
 change of clock in a chain. The ``ring_clk`` flops end one chain, so that
 chain crosses once. At 100 MHz a chain loads in 4 us.
