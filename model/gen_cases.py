@@ -135,6 +135,10 @@ def workload_program():
     blocks = [block_of(sf) for sf in sfs]
     for i, block in enumerate(blocks):
         b.branch(block, rng.randint(3, 7), byte_address(blocks[(i + 1) % len(blocks)]), ALWAYS)
+    # A one-block loop off the ring, reached only by a retire flush. Its own
+    # commits write the line-predictor row that its next pointer reads.
+    loop = block_of(0x1F7, (BASE >> 14) + 1)
+    b.branch(loop, 7, byte_address(loop), ALWAYS)
     return Program(byte_address(blocks[0]), b.branches)
 
 

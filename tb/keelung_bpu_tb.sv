@@ -304,6 +304,7 @@ module keelung_bpu_tb;
   int          er_kind [RMAX];
   int          er_cycle [RMAX];
   int          er_last [RMAX];
+  int          er_wait_seq [RMAX];
   logic [42:0] er_block [RMAX];
   logic [2:0]  er_slot [RMAX];
   int          er_seq [RMAX];
@@ -374,6 +375,8 @@ module keelung_bpu_tb;
   logic [3:0] conflict_mask = 4'b1111;
   int flush_interval = 0;
   int cache_event_interval = 0;
+  bit event_block_valid = 1'b0;
+  logic [42:0] event_block;
   int n_junk = 0;
   int n_pairs = 0;
   int n_earlier_slot = 0;
@@ -421,6 +424,7 @@ module keelung_bpu_tb;
         er_kind[i] = kind;
         er_cycle[i] = when;
         er_last[i] = last;
+        er_wait_seq[i] = -1;
         er_block[i] = block;
         er_slot[i] = slot;
         er_seq[i] = seq;
@@ -430,6 +434,23 @@ module keelung_bpu_tb;
       end
     fail("too many expected redirects");
     return -1;
+  endfunction
+
+  // A bad-way pointer whose line-predictor row was read again reaches F3
+  // one cycle later for each idle cycle after its take, as a decode would.
+  function automatic int redirect_last(int i);
+    if (er_kind[i] == 3 && er_wait_seq[i] >= 0) return er_last[i] + p_idle_count[er_wait_seq[i]];
+    return er_last[i];
+  endfunction
+
+  // The exit of k counts as dropped only once the predictor has acted on the
+  // bad way after k, which row reads can hold back past k's resolution.
+  bit hold_for_badway = 1'b0;
+
+  function automatic bit badway_redirect_waiting(int seq);
+    for (int i = 0; i < RMAX; i++)
+      if (er_valid[i] && er_kind[i] == 3 && er_seq[i] == seq) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit redirect_expected_near(int when);
@@ -484,7 +505,7 @@ module keelung_bpu_tb;
       chosen = -1;
       for (int pass = 0; pass < (replaced ? 2 : 4) && !matched; pass++)
         for (int i = 0; i < RMAX && !matched; i++)
-          if (er_valid[i] && er_kind[i] == pass && cycle >= er_cycle[i] && cycle <= er_last[i]) begin
+          if (er_valid[i] && er_kind[i] == pass && cycle >= er_cycle[i] && cycle <= redirect_last(i)) begin
             if (pass == 3) begin
               int k = er_seq[i];
               if (p_decoded[k] >= 0 && c_mask[p_decoded[k]] != 0 && $clog2(c_mask[p_decoded[k]]) < 7) begin
@@ -527,10 +548,10 @@ module keelung_bpu_tb;
 
     // Required redirects that did not come
     for (int i = 0; i < RMAX; i++)
-      if (er_valid[i] && cycle >= er_last[i]) begin
+      if (er_valid[i] && cycle >= redirect_last(i)) begin
         if (er_kind[i] <= 1 || (er_required[i] && !redirect_expected_near(cycle)))
           fail($sformatf("redirect of kind %0d to %h expected by cycle %0d did not come", er_kind[i], er_block[i],
-                         er_last[i]));
+                         redirect_last(i)));
         er_valid[i] = 1'b0;
       end
 
@@ -724,9 +745,11 @@ module keelung_bpu_tb;
       else if (p_epoch[seq] == epoch) begin
         // A redirect already decided for an older block drops this return
         bit live = restart_presented_cycle < p_take[seq] && cycle > flush_cycle + 3;
+        int r;
         for (int i = 0; i < RMAX; i++) if (em_valid[i]) live = 1'b0;
         p_exit_dropped[k] = 1'b1;
-        void'(add_redirect(3, cycle + 1, cycle + 8, '0, 3'd0, k, live, 1'b0));
+        r = add_redirect(3, cycle + 1, cycle + 8, '0, 3'd0, k, live, 1'b0);
+        if (r >= 0) er_wait_seq[r] = seq;
         // Once k has been executed the redirect to the rest of k is off the path
         if (live && (drained || (p_decoded[k] >= 0 && p_decoded[k] < c_process))) after_badway = 1'b1;
       end
@@ -1044,6 +1067,7 @@ module keelung_bpu_tb;
       if (rs_valid[i] && rs_cycle[i] <= cycle) begin
         int port;
         if (rs_after[i] >= 0) continue;
+        if (hold_for_badway && badway_redirect_waiting(c_seq[rs_block[i]])) continue;
         if (rs_junk_kind[i] != 0 && (port_used[0] || port_used[1])) continue;
         if (port_used[0] && port_used[1]) break;
         if (rs_junk_kind[i] == 2) port = 0;
@@ -1270,8 +1294,11 @@ module keelung_bpu_tb;
   // Cache events in pipelined runs: a program line leaves its way, and another
   // line or nothing takes its place
   task automatic random_cache_event();
-    int b = int'(random_below(branch_count));
-    logic [42:0] block = branch_block[b];
+    if (event_block_valid) line_event(event_block);
+    else line_event(branch_block[random_below(branch_count)]);
+  endtask
+
+  task automatic line_event(logic [42:0] block);
     logic [7:0] index = block[8:1];
     for (int w = 0; w < 4; w++)
       if (cache_valid[index][w] && cache_tag[index][w] == block[42:9]) begin
@@ -1735,6 +1762,65 @@ module keelung_bpu_tb;
     $display("FIGURE fetch_blocks_per_kcycle %0d", figure);
     $display("workload: %0d blocks taken in 2000 cycles after 1600 cycles of training", n_taken - start_taken);
     check_idle_after_drain();
+    workload_line_events();
+  endtask
+
+  task automatic workload_line_events();
+    int badways_before;
+    int dropped_before;
+    int rereads_before;
+    int mispredicts_before = n_mispredicts;
+    int overrides_before = n_overrides;
+    int late_before = n_late_returns;
+
+    // Late returns leave older blocks waiting while younger ones read their
+    // counters. Every table has settled, so the lookup must still agree.
+    hit_latency_spread = 3;
+    run_cycles(3000);
+    hit_latency_spread = 0;
+    check_idle_after_drain();
+    $display("workload: late returns, %0d late, %0d overrides, %0d mispredicts", n_late_returns - late_before,
+             n_overrides - overrides_before, n_mispredicts - mispredicts_before);
+    if (n_overrides != overrides_before || n_mispredicts != mispredicts_before)
+      fail("override or mispredict in the trained loop with late returns");
+
+    // Lines leave their ways under the trained loop, so bad ways land on
+    // queue entries all round the circle, each followed by the taken
+    // resolution of the dropped exit.
+    badways_before = n_badways;
+    dropped_before = n_dropped_exits;
+    cache_event_interval = 25;
+    run_cycles(12000);
+    cache_event_interval = 0;
+    check_idle_after_drain();
+    $display("workload: ring, %0d bad ways, %0d exits dropped", n_badways - badways_before,
+             n_dropped_exits - dropped_before);
+    if (n_dropped_exits - dropped_before < 100) fail("too few dropped exits in the ring");
+
+    // One-block loop: each of its commits writes the row that its next
+    // pointer reads, so a bad way often meets a row read again.
+    badways_before = n_badways;
+    rereads_before = n_reread_decodes;
+    // the workload case lists the loop as its last branch
+    event_block = branch_block[branch_count - 1];
+    event_block_valid = 1'b1;
+    hold_takes = 1'b1;
+    pc_block = event_block;
+    pc_slot = 3'd0;
+    flush_refetch = 1'b0;
+    flush_pending = 1'b1;
+    while (flush_pending && !failed) @(negedge clk);
+    hold_takes = 1'b0;
+    hold_for_badway = 1'b1;
+    cache_event_interval = 25;
+    run_cycles(8000);
+    cache_event_interval = 0;
+    event_block_valid = 1'b0;
+    hold_for_badway = 1'b0;
+    check_idle_after_drain();
+    $display("workload: one-block loop, %0d bad ways, %0d blocks decoded late after a row read",
+             n_badways - badways_before, n_reread_decodes - rereads_before);
+    if (n_badways - badways_before < 50) fail("too few bad ways in the one-block loop");
   endtask
 
   task automatic test_drained();
