@@ -58,3 +58,13 @@ this file.
      - 19,936 after pass 0
      - 5,430
      - 34,391
+   * - ``r05_leaf_scan_route``
+     - 95225f1
+     - detailed route, pass 6 of 30
+     - -0.4 after repair (estimated)
+     - -0.4
+     - +8.1 SS, +5.0 FF after repair
+     - 0
+     - 45 after pass 5
+     - 5,365
+     - 33,514
