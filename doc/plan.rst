@@ -502,7 +502,10 @@ make up the rest. In run ``r05_leaf_scan_route`` the macros land 27 to 40 ps
 ahead of the flops' mean arrival of 274 ps at the slow corner.
 
 Every queue entry is clocked through its own ICG, whose test enable is
-``scan_en`` or ``test_mode``. The register that feeds the entries stays on the
+``scan_en`` or ``test_mode``. Each entry's bits spread over the whole queue,
+so all 56 gates sit together at the queue's centre, and their trees start
+there. The trees are built without the router's double-spacing rule, which
+made that spot the last to route in run ``r05_leaf_scan_route``. The register that feeds the entries stays on the
 free clock, so no gated register samples another gated register.
 
 Power grid

@@ -60,11 +60,11 @@ this file.
      - 34,391
    * - ``r05_leaf_scan_route``
      - 95225f1
-     - detailed route, pass 6 of 30
+     - detailed route stopped in pass 7
      - -0.4 after repair (estimated)
      - -0.4
      - +8.1 SS, +5.0 FF after repair
      - 0
-     - 45 after pass 5
+     - 35 after pass 6
      - 5,365
      - 33,514

@@ -6,7 +6,7 @@ and 14 for routing. Placement is run 4's, exactly: the changes start at the
 power mesh's top layers, which placement does not see. The run decided the
 order of the back half (tree, then scan, then repair), the M8 and M9 straps
 and the global-route reserves, and it is the first to get through most of
-detailed routing.
+detailed routing; it ended without a routed database.
 
 Cause and fix
 -------------
@@ -54,6 +54,7 @@ What the tools said::
     [INFO DRT-0199]   Number of violations = 312.      (pass 3, 16 min)
     [INFO DRT-0199]   Number of violations = 85.       (pass 4, 15 min)
     [INFO DRT-0199]   Number of violations = 45.       (pass 5, 22 min)
+    35 markers after pass 6 (marker report), pass 7 stopped
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +93,33 @@ gets. Trying other bump origins (12 or 13 um off in x or y, or VDD and VSS
 swapped) on the same block gave 3.2% to 5.4% on the worse net, so the origin
 stays. The worst VSS points are the counter-row macros.
 
+Where the last markers were
+---------------------------
+
+The router writes its markers after every pass (``-drc_report_iter_step 1``).
+After pass 6, 19 of the 35 markers lay within 1.5 um of (85, 13) and most of
+the rest between (90, 20) and (110, 40). Nearly all name the root nets of
+the queue's gated clocks, ``clknet_0_..._g_entry[N].gated_clk``, which carry
+the tree builder's double-spacing rule. All 56 queue clock gates sit in a 6 x 5 um patch at (69 to 75, 32 to 37).
+That is where placement puts them: each gate stands at the centroid of its
+64 registers, and because every entry's bits are spread over the whole queue,
+the centroids coincide. Moving each gate to its registers' centroid before
+the tree, tried in a rerun of the tree stage, moved none of them. So 56
+wide-spaced root nets leave one spot and cross the queue's flops. From pass 4 on, each pass kept only one or two threads
+busy for 15 to 22 minutes on those tiles::
+
+    pass 6: [INFO DRT-0195] Start 6th guides tiles iteration.
+    Short M5 85.4880 13.5730 net:clknet_0_u_core.u_backend.u_payload.g_entry\[8\].gated_clk
+                             net:clknet_0_u_core.u_backend.u_payload.g_entry\[30\].gated_clk
+    Lef58EolKeepOut M4 85.5250 13.4880 net:clknet_0_u_core.u_backend.u_payload.g_entry\[29\].gated_clk net:net6313
+
+The run was stopped in pass 7 with 35 markers left, so it wrote no routed
+database. Run 6 builds the trees without the double-spacing rule
+(``-apply_ndr none``) and bounds the router at 12 passes, so that a database
+is always written.
+
 Left open
 ---------
 
-From pass 4 on, each pass kept only one or two threads busy for 15 to 22
-minutes: a few router tiles hold the last markers, and which tiles they are
-was not read, because the router writes its marker report only at the end.
 The setup slack after repair is -0.4 ps at SS with estimated parasitics.
 Static IR on VSS is over the 2.4% limit in the estimate.

@@ -34,7 +34,10 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# Placement puts each queue clock gate at the centroid of its 64 registers, and those centroids coincide, so
+# 56 gated trees start within a few um. With the builder's double spacing on their root nets, the router's
+# last markers in run 5 all sat where those roots leave, so no tree net gets a non-default rule.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -35,7 +35,7 @@ check_antennas -report_file $reports/antennas.rpt
 write_db $::env(FLOW_DB)/11_global_route.odb
 
 # Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 12 -verbose 1
 
 # Fill cells only: decaps placed after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

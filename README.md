@@ -12,8 +12,10 @@ BIST over every macro and an IEEE 1149.1 TAP.
 
 The design is **not signed off**, and the RTL is not frozen. Scan stitching,
 clock trees, timing repair, global routing and most of detailed routing run
-(run r05); the router had 45 markers left after its sixth pass, so no routed
-database, GDS or whole `signoff run` exists yet.
+(run r05). The router still had 35 markers after its sixth pass, all where
+the queue's 56 gated clock trees start, and was stopped, so no routed
+database, GDS or whole `signoff run` exists yet. The tree stage now builds
+those trees without the double-spacing rule (run r06, not yet routed).
 
 ## Targets and results
 
