@@ -68,3 +68,13 @@ this file.
      - 35 after pass 6
      - 5,365
      - 33,514
+   * - ``r06_routed``
+     - fc2a880
+     - routed, filled, GDS; whole sign-off run
+     - -122.9 (extracted)
+     - -6,406
+     - -37.7 SS, -53.9 FF (extracted)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 5,365
+     - 33,514

@@ -37,8 +37,11 @@ write_db $::env(FLOW_DB)/11_global_route.odb
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 12 -verbose 1
 
-# Fill cells only: decaps placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+write_db $::env(FLOW_DB)/11_detail_route.odb
+
+# Fill cells only: decaps placed after routing can break spacing to the wires. Each Vt's rows of implant
+# need fillers of that Vt.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 

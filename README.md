@@ -8,14 +8,13 @@ resolve and retire train. It is one flat block in ASAP7 at 900 MHz with eleven
 128x64 register-file macros in an L-shaped outline, with full scan, March C-
 BIST over every macro and an IEEE 1149.1 TAP.
 
-![Placed block, run r04](runs/keelung_bpu_placed.png)
+The design is **not signed off**, and the RTL is not frozen. Run r06 gave the
+first routed, filled GDS (0 router markers) and a whole `signoff run`: routing,
+LVS, DRC, IR drop, power and crossings pass; setup (-122.9 ps at SS) and hold
+(-53.9 ps at FF) miss after routing, since no repair on the routed database
+has been run yet. Every miss is in `signoff/pending`.
 
-The design is **not signed off**, and the RTL is not frozen. Scan stitching,
-clock trees, timing repair, global routing and most of detailed routing run
-(run r05). The router still had 35 markers after its sixth pass, all where
-the queue's 56 gated clock trees start, and was stopped, so no routed
-database, GDS or whole `signoff run` exists yet. The tree stage now builds
-those trees without the double-spacing rule (run r06, not yet routed).
+![Routed block, run r06](runs/keelung_bpu_routed.png)
 
 ## Targets and results
 
@@ -32,7 +31,7 @@ those trees without the double-spacing rule (run r06, not yet routed).
 | SLVT share | at most 35% of cells | 8.3% after repair (`scripts/vt_mix.py`) | r05's repaired netlist |
 | BIST through the TAP | pass within 5,000 core cycles | done 882 core cycles after the start, all 11 pass (`scripts/bist_tap.sh` on the repaired netlist) | r05 |
 | static IR drop | 2.4% at the workload's power | estimate 2.1% VDD, 3.2% VSS at 30.7 mW; VSS not met | r05 |
-| setup and hold with extracted parasitics, all modes | met | not measured: no routed database yet | r05 |
+| setup and hold with extracted parasitics, all modes | met | setup -122.9 ps SS, hold -53.9 ps FF; not met | r06 |
 
 Trial synthesis gave half the estimated cell count, so the queue uses the
 largest size the specification accepts, and the plan states the corrected
