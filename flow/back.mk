@@ -17,12 +17,13 @@ define mode_timing
 	done
 endef
 
-.PHONY: flow-cts flow-stitch flow-repair flow-route flow-final flow-scan-check
+.PHONY: flow-cts flow-stitch flow-repair flow-route flow-eco flow-final flow-scan-check
 
 flow-cts: $(FLOW_DB)/8_cts.odb
 flow-stitch: $(FLOW_DB)/9_stitch.odb
 flow-repair: $(FLOW_DB)/10_repair.odb
 flow-route: $(FLOW_DB)/11_route.odb
+flow-eco: $(FLOW_DB)/12_eco.odb
 flow-final: $(FLOW_DB)/final.odb
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_DB)/7_place.odb FORCE
@@ -33,8 +34,10 @@ $(FLOW_STAMPS)/repair.sha: $(FLOW_DB)/9_stitch.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/stitch.sha flow/stages/repair.tcl flow/stages/shift_hold.tcl)
 $(FLOW_STAMPS)/route.sha: $(FLOW_DB)/10_repair.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/repair.sha flow/stages/route.tcl)
-$(FLOW_STAMPS)/finish.sha: $(FLOW_DB)/11_route.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/route.sha flow/stages/finish.tcl flow/stages/image.py)
+$(FLOW_STAMPS)/eco.sha: $(FLOW_DB)/11_route.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/route.sha flow/stages/eco.tcl)
+$(FLOW_STAMPS)/finish.sha: $(FLOW_DB)/12_eco.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/stages/finish.tcl flow/stages/image.py)
 
 # Clock trees
 $(FLOW_DB)/8_cts.odb: $(FLOW_STAMPS)/cts.sha
@@ -62,16 +65,28 @@ $(FLOW_DB)/11_route.odb: $(FLOW_STAMPS)/route.sha
 	grep -E "^route:|^Total |GRT-0018" $(FLOW_LOGS)/11_route.log
 	$(call mode_timing,11_route)
 
+# Repair on extracted parasitics, each round routed again and filled: setup and hold under the flow's
+# constraints, then hold under shift's, the only ones that time clk and ring_clk together
+ECO_RUN = $(ROUTE_RUN) flow/stages/eco.tcl
+$(FLOW_DB)/12_eco.odb: $(FLOW_STAMPS)/eco.sha
+	FLOW_ECO_IN=11_route FLOW_ECO_OUT=12_eco_flow FLOW_ECO_MODE=flow FLOW_ECO_SETUP=1 $(ECO_RUN) > $(FLOW_LOGS)/12_eco_flow.log 2>&1 \
+		|| (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_flow.log | tail -20; exit 1)
+	grep "^eco:" $(FLOW_LOGS)/12_eco_flow.log
+	FLOW_ECO_IN=12_eco_flow FLOW_ECO_OUT=12_eco FLOW_ECO_MODE=shift FLOW_ECO_SETUP=0 $(ECO_RUN) > $(FLOW_LOGS)/12_eco_shift.log 2>&1 \
+		|| (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_shift.log | tail -20; rm -f $@; exit 1)
+	grep "^eco:" $(FLOW_LOGS)/12_eco_shift.log
+	$(call mode_timing,12_eco)
+
 # Final database, DEF, netlist, GDS and picture
 $(FLOW_DB)/final.odb: $(FLOW_STAMPS)/finish.sha
-	$(OPENROAD_RUN) flow/stages/finish.tcl > $(FLOW_LOGS)/12_finish.log 2>&1 \
-		|| (grep -E "rror|finish:" $(FLOW_LOGS)/12_finish.log | tail -20; rm -f $@; exit 1)
-	grep -E "^finish:|ERROR" $(FLOW_LOGS)/12_finish.log
+	$(OPENROAD_RUN) flow/stages/finish.tcl > $(FLOW_LOGS)/13_finish.log 2>&1 \
+		|| (grep -E "rror|finish:" $(FLOW_LOGS)/13_finish.log | tail -20; rm -f $@; exit 1)
+	grep -E "^finish:|ERROR" $(FLOW_LOGS)/13_finish.log
 	$(TIMED) klayout -zz -r flow/stages/image.py -rd def_file=$(FLOW_DB)/final.def -rd png_file=$(FLOW_BUILD)/keelung_bpu_routed.png \
-		-rd wires=1 > $(FLOW_LOGS)/12_image.log 2>&1 || (tail -5 $(FLOW_LOGS)/12_image.log; exit 1)
-	openroad -no_init -python -exit scripts/check_scan.py $@ $(FLOW_BUILD)/scan_chains.json > $(FLOW_LOGS)/12_scan_check.log 2>&1 \
-		|| (grep -E "^(FAIL|scan:)" $(FLOW_LOGS)/12_scan_check.log; exit 1)
-	grep "^scan:" $(FLOW_LOGS)/12_scan_check.log
+		-rd wires=1 > $(FLOW_LOGS)/13_image.log 2>&1 || (tail -5 $(FLOW_LOGS)/13_image.log; exit 1)
+	openroad -no_init -python -exit scripts/check_scan.py $@ $(FLOW_BUILD)/scan_chains.json > $(FLOW_LOGS)/13_scan_check.log 2>&1 \
+		|| (grep -E "^(FAIL|scan:)" $(FLOW_LOGS)/13_scan_check.log; exit 1)
+	grep "^scan:" $(FLOW_LOGS)/13_scan_check.log
 
 flow-scan-check: $(FLOW_DB)/final.odb
 	openroad -no_init -python -exit scripts/check_scan.py $< $(FLOW_BUILD)/scan_chains.json

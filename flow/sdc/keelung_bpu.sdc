@@ -116,11 +116,20 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$ring_clock -max 2000 $ring_outputs
     set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-    # Scan ports outside shift get half the core period, like the other test ports.
-    set_input_delay {*}$core_clock -max [expr {$clk_period / 2}] $scan_inputs
-    set_input_delay {*}$core_clock -min 0 $scan_inputs
-    set_output_delay {*}$core_clock -max [expr {$clk_period / 2}] $scan_outputs
-    set_output_delay {*}$core_clock -min 0 $scan_outputs
+    if {$sdc_mode eq "flow"} {
+        # The flow times the scan ports at the core clock, so that the first and last links of each
+        # chain get their hold repair along with the rest.
+        set_input_delay {*}$core_clock -max [expr {$clk_period / 2}] $scan_inputs
+        set_input_delay {*}$core_clock -min 0 $scan_inputs
+        set_output_delay {*}$core_clock -max [expr {$clk_period / 2}] $scan_outputs
+        set_output_delay {*}$core_clock -min 0 $scan_outputs
+    } else {
+        # The scan ports have a budget in shift only. Here scan_en is held low, so
+        # every scan input reaches nothing but an unselected SI pin, and the tester does not read scan_out.
+        set_case_analysis 0 $scan_inputs
+        # scan_out is the last flop of each chain behind a port buffer; outside shift nothing samples it.
+        set_false_path -to $scan_outputs
+    }
 }
 
 # TAP

@@ -12,6 +12,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 and up, where M5 has 19.
 set_wire_rc -clock -layer M5
 
+# A buffer at every switching port (electrical check; run 6 had 54 ports straight into logic). Clock ports
+# already end on the trees' root buffers.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Electrical repair and legalization
 estimate_parasitics -placement
 repair_design
@@ -19,7 +23,7 @@ detailed_placement
 check_placement
 
 # The tree builder would put the macros on a tree of their own, balanced against the flops.
-# Take their clock pins off the net now and hang them on the register tree once it is built.
+# Take their clock pins off the net now and give them a branch of their own once the tree is built.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -37,7 +41,10 @@ foreach inst [$block getInsts] {
 # Placement puts each queue clock gate at the centroid of its 64 registers, and those centroids coincide, so
 # 56 gated trees start within a few um. With the builder's double spacing on their root nets, the router's
 # last markers in run 5 all sat where those roots leave, so no tree net gets a non-default rule.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+# Leaf clusters at most 30 um across: in run 6 a gated queue leaf reached flops 63 um apart, partly on M2
+# and M3, and their clock pins saw 81 ps of slew at the typical corner (limit 60).
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 16 \
+    -repair_clock_nets -apply_ndr none \
     -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -51,52 +58,23 @@ proc slow_arrival {pin_name} {
     return [sta::time_sta_ui [dict get $times clk slow]]
 }
 
-# Nets of the clk register tree above the clock gates, each with its driver's arrival
+# The macros hang on a branch of their own: a root buffer on the clock port's net, beside the port, and a
+# buffer at each macro. Run 6 tapped tree nets for them after the builder had balanced the tree, and the
+# extra load on one half of the register tree put its flops up to 100 ps apart once routed.
 set flop_mean [mean_clock_arrival clk slow]
 set macro_lead 30.0
-set candidates {}
-set queue [list [$block findNet clk]]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm Y]
-        set child [$output getNet]
-        if {$child eq "NULL"} continue
-        set arrival [slow_arrival "[$inst getName]/Y"]
-        if {$arrival eq ""} continue
-        lassign [$output getAvgXY] found x y
-        lappend candidates [list $child $arrival $x $y]
-        lappend queue $child
-    }
-}
-if {![llength $candidates]} { error "cts: no buffers in the clk tree" }
-
-# Each macro gets its own buffer, since its two clock pins load 50 fF. The buffer's input goes to a tree net
-# that reaches the buffer no later than the flops' mean less the lead, counting 0.4 ps per um of wire, and
-# leaves the least delay to make up, with another 0.2 ps charged per um. Buffers in front of it then make up
-# the rest, since tree levels lie 20 to 40 ps apart.
-proc earlier_net {candidates target x y} {
-    set best ""
-    set best_cost 0
-    foreach candidate $candidates {
-        lassign $candidate net arrival net_x net_y
-        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double([[ord::get_db_block] getDefUnits])}]
-        set reach [expr {$arrival + 0.4 * $distance}]
-        if {$reach > $target} continue
-        set cost [expr {$target - $reach + 0.2 * $distance}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
-    }
-    if {$best eq ""} { error "cts: no tree net reaches ($x, $y) by [format %.1f $target] ps" }
-    return $best
-}
-
 set target [expr {$flop_mean - $macro_lead}]
+set clk_net [$block findNet clk]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_root]
+set macro_root_net [odb::dbNet_create $block clkbuf_macro_root_clk]
+$macro_root_net setSigType CLOCK
+$macro_root setLocation [$port_box xMin] [$port_box yMin]
+$macro_root setPlacementStatus PLACED
+[$macro_root findITerm A] connect $clk_net
+[$macro_root findITerm Y] connect $macro_root_net
+
+# Each macro gets its own buffer, since its two clock pins load 50 fF.
 set macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set macro_buffers {}
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
@@ -110,21 +88,8 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
-    [$buffer findITerm A] connect [earlier_net $candidates [expr {$target - 20.0}] $x $y]
+    [$buffer findITerm A] connect $macro_root_net
     lappend macro_buffers [list $buffer [lindex $pins 0]]
-}
-estimate_parasitics -placement
-foreach entry $macro_buffers {
-    lassign $entry buffer pin
-    set input [$buffer findITerm A]
-    set source_net [$input getNet]
-    set delay [expr {[slow_arrival "[$buffer getName]/Y"] - [slow_arrival "[$buffer getName]/A"]}]
-    lassign [$input getAvgXY] found x y
-    set better [earlier_net $candidates [expr {$target - $delay}] $x $y]
-    if {$better ne $source_net} {
-        $input disconnect
-        $input connect $better
-    }
 }
 
 # Delay buffers in front of a clock pin until the arrival at a load is within half a buffer of the target
@@ -136,7 +101,7 @@ proc delay_to_target {input load_name target master} {
     set count 0
     estimate_parasitics -placement
     set late [expr {$target - [slow_arrival $load_name]}]
-    while {$late > $step / 2 && $count < 8} {
+    while {$late > $step / 2 && $count < 12} {
         set name "[[$input getInst] getName]_delay_$count"
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation $x $y

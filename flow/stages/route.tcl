@@ -7,8 +7,27 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/keelung_bpu_flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
+
+proc report_corners {when} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "route: %-8s %-4s setup %8.1f ps  tns %10.1f ps  hold %7.1f ps" $when $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+}
+
+# Legalize what repair added, and route again the nets that it changed
+proc reroute_changed {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
 
 # Signals stay on M2 to M7: M1 carries the cell pins and rails, and M8 and M9 belong to the power mesh.
 # Clock nets start on M4 for their lower resistance.
@@ -29,6 +48,25 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # Global route, stopping on any overflow
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair on the global route's parasitics. Run 6 was repaired on placement estimates only and lost 120 ps
+# of setup and 55 ps of hold once extracted: long nets run partly on M2 and M3, and the estimate missed it.
+estimate_parasitics -global_routing
+report_corners global
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin 10
+reroute_changed
+estimate_parasitics -global_routing
+set cells_design [llength [$block getInsts]]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+reroute_changed
+estimate_parasitics -global_routing
+report_corners repaired
+puts "route: [expr {$cells_design - $cells_before}] cells from electrical repair,\
+    [expr {[llength [$block getInsts]] - $cells_design}] from timing repair on the global route"
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -format end -group_path_count 5
 
 # The ASAP7 technology LEF has no antenna rules, so this check has nothing to find and no diode is inserted.
 check_antennas -report_file $reports/antennas.rpt

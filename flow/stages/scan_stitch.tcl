@@ -234,6 +234,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $scan_in connect $net
     }
 
+    # The chain starts behind a port buffer, as every switching port does.
+    if {[llength [$net getITerms]]} { error "scan: scan_in\[$chain\] already has loads" }
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+    set box [$scan_in getBBox]
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+    [$buffer findITerm Y] connect $net
+
     set elements {}
     set previous ""
     set previous_clock ""

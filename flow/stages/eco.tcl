@@ -1,0 +1,123 @@
+# Timing repair on the routed block with extracted parasitics, then routing of the changed nets and fill again.
+# FLOW_ECO_IN and FLOW_ECO_OUT name the databases, FLOW_ECO_MODE the SDC (flow or shift), and FLOW_ECO_SETUP
+# says whether setup is repaired as well as hold.
+
+source flow/stages/corners.tcl
+read_db $::env(FLOW_DB)/$::env(FLOW_ECO_IN).odb
+set block [ord::get_db_block]
+set mode $::env(FLOW_ECO_MODE)
+set ::clock_tree_built 1
+read_sdc flow/sdc/keelung_bpu_$mode.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set spef $::env(FLOW_BUILD)/$name.spef
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+proc report_corners {when} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "eco: %-6s %-5s %-4s setup %8.1f ps  tns %10.1f ps  hold %7.1f ps" $when $::mode $corner $setup \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] $hold]
+        if {$::env(FLOW_ECO_SETUP)} { set worst [expr {min($worst, $setup)}] }
+        set worst [expr {min($worst, $hold)}]
+    }
+    return $worst
+}
+
+define_process_corner -ext_model_index 0 X
+extract $::env(FLOW_ECO_OUT)_before
+set worst [report_corners before]
+if {$worst >= 0} {
+    puts "eco: nothing to repair"
+    write_db $::env(FLOW_DB)/$::env(FLOW_ECO_OUT).odb
+    exit
+}
+
+# Where every cell stands before the repair
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+if {$::env(FLOW_ECO_SETUP)} {
+    repair_design
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin 5 -skip_buffer_removal
+
+# Only new and resized cells move while they are legalized.
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+}
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus PLACED }
+
+# What the repair changed, for the log
+set changed {}
+set new_cells 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master x y
+        if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
+        incr resized
+    } else {
+        incr new_cells
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set changed [$net getName] $net
+    }
+}
+puts "eco: $new_cells new cells, $resized resized or moved, [dict size $changed] nets changed"
+global_route -end_incremental
+
+# Every signal net is routed again from its guide. A detailed route of the changed nets alone, among the
+# wires of the others, had 1.7 million markers four fifths into its first pass on run 6's block.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter 12 -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+set violations 0
+if {[file exists $reports/eco_${mode}_drc.rpt]} {
+    set file [open $reports/eco_${mode}_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts "eco: $violations violations left by the router"
+
+extract $::env(FLOW_ECO_OUT)_after
+report_corners after
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -format end -group_path_count 5
+write_db $::env(FLOW_DB)/$::env(FLOW_ECO_OUT).odb
