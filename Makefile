@@ -36,7 +36,7 @@ ci: function flow-place early flow-check
 signoff: views flow-final flow-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) -k flow-check flow-scan-check checks || status=1; \
+	$(MAKE) -k flow-check flow-scan-check checks checks-bad || status=1; \
 	exit $$status
 
 clean: flow-clean

@@ -62,8 +62,10 @@ First review
        line-predictor macros outside the port-register window.
      - high
      - Macro clock pins about 30 ps early against the flops.
-     - clock tree stage of run ``r05_leaf_scan_route``: macros 27 to 40 ps
-       ahead of the flops' mean arrival at SS
+     - clock tree stage of run ``r07_route_repair``: macros 28 to 42 ps
+       ahead of the flops' mean arrival at SS on estimates; once routed (run
+       ``r08_eco_trial``) 44 to 63 ps ahead at SS and 34 to 44 ps at FF, more
+       than planned
    * - R6
      - Seven macros and four channels did not fit under the 95 um notch edge.
      - high
@@ -76,8 +78,9 @@ First review
      - high
      - Every ``tck`` flop is unscanned. A lockup latch at every clock change
        in a chain, both ways. The ``ring_clk`` flops end one chain.
-     - ``scripts/check_scan.py`` on the stitched 40-entry database; scan
-       shift simulation open
+     - ``scripts/check_scan.py`` on every stitched and final database (16
+       chains, 2 lockup latches); ``scripts/scan_shift.py`` through all 16
+       chains of the final netlist (``make checks``)
    * - R8
      - A reset of one domain alone looked like a BIST start edge, and a ring
        reset alone changed the core's mode bits.
@@ -98,7 +101,8 @@ First review
      - medium
      - The run-time power view drops internal and leakage power; the limits
        add 1.5 mW per macro.
-     - open (power run)
+     - power check of the whole sign-off runs ``r06_routed`` (27.9 mW) and
+       ``r08_eco_trial`` (26.6 mW)
 
 Second review
 -------------

@@ -59,7 +59,10 @@ every macro zero; the predictor restarts with a retire flush. Scan has 16
 chains between ``scan_in[i]`` and ``scan_out[i]`` with ``scan_en`` and
 ``test_mode`` high and ``clk`` and ``ring_clk`` from one tester source at
 100 MHz. The chain description is written by the flow
-(``build/flow/scan_chains.json``).
+(``build/flow/scan_chains.json``). Outside shift the scan ports carry no
+budget: ``scan_in`` is held at 0 by case analysis, and ``scan_out``, which
+shows the last flop of each chain, is only bound to settle within one core
+period.
 
 Hand-off views
 --------------

@@ -495,11 +495,20 @@ the line-predictor macros, which capture paths from ``ic_stall``, inside the
 ``tck`` have small trees of their own by the short edge.
 
 The tree builder would balance the macros against the flops, so the clock
-tree stage takes the macro clock pins off ``clk`` first and adds them back
-after the tree is built. Each macro gets a BUFx8 whose input goes to a tree
-net that reaches it early enough, and BUFx2 delay buffers in front of it
-make up the rest. In run ``r05_leaf_scan_route`` the macros land 27 to 40 ps
-ahead of the flops' mean arrival of 274 ps at the slow corner.
+tree stage takes the macro clock pins off ``clk`` first and gives them a
+branch of their own once the tree is built: a BUFx12 on the clock port's net
+beside the port, a BUFx8 at each macro, and BUFx2 delay buffers in front of
+it until the macro is about 30 ps ahead of the flops' mean arrival at the
+slow corner (placement estimates). Run ``r06_routed`` tapped register-tree
+nets for the macros instead; the extra load on one half of the register
+tree, unseen by the builder, put flops of that half up to 100 ps after the
+other half once routed. In run ``r07_route_repair`` the macros land 28 to 42 ps
+ahead of the flops' mean arrival of 274 ps at the slow corner (estimated).
+Once routed (run ``r08_eco_trial``) they are 44 to 63 ps ahead of a mean of
+299 ps: routing adds about 25 ps to the register tree and under 10 to the
+macro branch. The tree stage does not yet allow for that.
+Leaf clusters are at most 30 um across: in run ``r06_routed`` a queue leaf
+spanning 63 um gave its clock pins 81 ps of slew at the typical corner.
 
 Every queue entry is clocked through its own ICG, whose test enable is
 ``scan_en`` or ``test_mode``. Each entry's bits spread over the whole queue,
@@ -553,3 +562,31 @@ times, and 844 hold buffers sit on scan inputs, against 1,631 when the
 chains were stitched before the tree. A DLLx1 lockup latch, clocked by the launching clock, sits at every
 change of clock in a chain. The ``ring_clk`` flops end one chain, so that
 chain crosses once. At 100 MHz a chain loads in 4 us.
+
+Timing repair and routing
+-------------------------
+
+Timing is repaired four times, each time at the slow and fast corners
+together under the flow's constraints, which leave ``scan_en`` and
+``test_mode`` free so that shift paths get their hold repair:
+
+1. after the tree and the scan chains, on placement estimates;
+2. after global routing, on the global route's parasitics, followed by an
+   incremental global route of the changed nets;
+3. after detailed routing, on extracted parasitics (stage ``12_eco``), which
+   then routes every signal net again from its guide and fills;
+4. a last round of the same stage repairs hold under the shift constraints,
+   the only ones that time ``clk`` and ``ring_clk`` as one clock.
+
+Placement estimates miss the long nets that the router puts partly on M2
+and M3: run ``r06_routed``, repaired on estimates only, lost 120 ps of setup
+and 55 ps of hold once extracted. In run ``r07_route_repair`` the global-route
+repair left -44 ps of setup on the global route's parasitics and -70 ps once
+extracted. A detailed route of the changed nets alone, among the wires of
+the rest, went wrong on this block (1.7 million markers four fifths into its
+first pass on run 6's database), so the stage routes all signal nets again,
+which takes about as long as the first detailed route.
+
+Signals route on M2 to M7 and clock nets on M4 to M7; M8 and M9 carry only
+the power mesh. Global routing keeps half of M2's tracks and a third of M3's
+for pin access (run ``r05_leaf_scan_route``).

@@ -65,16 +65,17 @@ $(FLOW_DB)/11_route.odb: $(FLOW_STAMPS)/route.sha
 	grep -E "^route:|^Total |GRT-0018" $(FLOW_LOGS)/11_route.log
 	$(call mode_timing,11_route)
 
-# Repair on extracted parasitics, each round routed again and filled: setup and hold under the flow's
-# constraints, then hold under shift's, the only ones that time clk and ring_clk together
+# Repair on extracted parasitics, each round routed again and filled: hold under the shift constraints,
+# the only ones that time clk and ring_clk together, then setup and hold under the flow's. Each round
+# routes every net again, which moves slack by some ps, so the flow's round comes last and both keep a margin.
 ECO_RUN = $(ROUTE_RUN) flow/stages/eco.tcl
 $(FLOW_DB)/12_eco.odb: $(FLOW_STAMPS)/eco.sha
-	FLOW_ECO_IN=11_route FLOW_ECO_OUT=12_eco_flow FLOW_ECO_MODE=flow FLOW_ECO_SETUP=1 $(ECO_RUN) > $(FLOW_LOGS)/12_eco_flow.log 2>&1 \
-		|| (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_flow.log | tail -20; exit 1)
-	grep "^eco:" $(FLOW_LOGS)/12_eco_flow.log
-	FLOW_ECO_IN=12_eco_flow FLOW_ECO_OUT=12_eco FLOW_ECO_MODE=shift FLOW_ECO_SETUP=0 $(ECO_RUN) > $(FLOW_LOGS)/12_eco_shift.log 2>&1 \
-		|| (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_shift.log | tail -20; rm -f $@; exit 1)
+	FLOW_ECO_IN=11_route FLOW_ECO_OUT=12_eco_shift FLOW_ECO_MODE=shift FLOW_ECO_SETUP=0 FLOW_ECO_HOLD_MARGIN=10 $(ECO_RUN) \
+		> $(FLOW_LOGS)/12_eco_shift.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_shift.log | tail -20; exit 1)
 	grep "^eco:" $(FLOW_LOGS)/12_eco_shift.log
+	FLOW_ECO_IN=12_eco_shift FLOW_ECO_OUT=12_eco FLOW_ECO_MODE=flow FLOW_ECO_SETUP=1 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
+		> $(FLOW_LOGS)/12_eco_flow.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_flow.log | tail -20; rm -f $@; exit 1)
+	grep "^eco:" $(FLOW_LOGS)/12_eco_flow.log
 	$(call mode_timing,12_eco)
 
 # Final database, DEF, netlist, GDS and picture

@@ -78,3 +78,33 @@ this file.
      - 0 router markers; DRC and LVS pass
      - 5,365
      - 33,514
+   * - ``r07_route_repair``
+     - e53f900
+     - routed and filled; repair on the global route, none on extracted parasitics
+     - -69.8 (extracted)
+     - -1,234
+     - +2.7 FF (func); -18.3 FF (shift)
+     - 0
+     - 2 router markers
+     - 5,436
+     - 34,919
+   * - ``r08_eco_trial``
+     - e53f900
+     - repair on extracted parasitics (flow round); whole sign-off run
+     - -15.0 (sign-off)
+     - -128 (sign-off)
+     - -18.3 FF (shift, sign-off)
+     - 0
+     - 1 router marker; sign-off routing, DRC and LVS fail (patches dropped)
+     - 5,438
+     - 34,929
+   * - ``r09_eco``
+     - this record's commit
+     - routed, repaired on extracted parasitics, filled, GDS, views; whole sign-off run
+     - +3.9 (sign-off)
+     - 0
+     - +5.1 FF (sign-off, all modes)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 5,441
+     - 34,954

@@ -31,7 +31,8 @@ bist-tap: $(CHECK_NETLIST)
 
 # Each check on a deliberately bad input. The target passes only when every one of them fails for the
 # planted reason, so that a check which cannot run does not count. The RTL copy loses the reset of the
-# ring's shift register, and the BIST run reads bit 5 of u_lct as 1.
+# ring's shift register, and the BIST run reads bit 5 of u_lct as 1. The chain description and the DEF
+# under tests/cases break the scan and floorplan rules.
 BAD_RTL = $(CHECKS_BUILD)/bad_rtl
 
 checks-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
@@ -52,4 +53,11 @@ checks-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
 		--plusargs "+stuck_macro=u_lct +stuck_bit=5" > $(CHECKS_BUILD)/bist_tap_bad.log; \
 		cat $(CHECKS_BUILD)/bist_tap_bad.log; grep -q "^bist_tap: u_lct fail$$" $(CHECKS_BUILD)/bist_tap_bad.log \
 		&& grep -q "^bist_tap: FAIL$$" $(CHECKS_BUILD)/bist_tap_bad.log
+	python3 scripts/check_scan.py tests/cases/check_scan_bad.json > $(CHECKS_BUILD)/check_scan_bad.log; \
+		cat $(CHECKS_BUILD)/check_scan_bad.log; grep -q "has no lockup latch on clk" $(CHECKS_BUILD)/check_scan_bad.log \
+		&& grep -q "^scan: FAIL" $(CHECKS_BUILD)/check_scan_bad.log
+	openroad -no_init -python -exit scripts/check_floorplan.py tests/cases/check_floorplan_bad.def \
+		> $(CHECKS_BUILD)/check_floorplan_bad.log 2>&1; \
+		grep -v "^\[" $(CHECKS_BUILD)/check_floorplan_bad.log; grep -q "^FAIL cell u_stray in the notch" $(CHECKS_BUILD)/check_floorplan_bad.log \
+		&& grep -q "^7 failures" $(CHECKS_BUILD)/check_floorplan_bad.log
 	@echo "checks-bad: every check failed on its bad input"

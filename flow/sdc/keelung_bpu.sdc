@@ -127,8 +127,11 @@ if {$sdc_mode eq "shift"} {
         # The scan ports have a budget in shift only. Here scan_en is held low, so
         # every scan input reaches nothing but an unselected SI pin, and the tester does not read scan_out.
         set_case_analysis 0 $scan_inputs
-        # scan_out is the last flop of each chain behind a port buffer; outside shift nothing samples it.
-        set_false_path -to $scan_outputs
+        # scan_out is the last flop of each chain behind a port buffer. Outside shift nothing samples it, so
+        # like the resets it has no port budget: the zero delay only names the clock, and the bound is one
+        # core period.
+        set_output_delay -clock clk 0 $scan_outputs
+        set_max_delay $clk_period -to $scan_outputs
     }
 }
 

@@ -1,14 +1,13 @@
-# Timing repair on the routed block with extracted parasitics, then routing of the changed nets and fill again.
-# FLOW_ECO_IN and FLOW_ECO_OUT name the databases, FLOW_ECO_MODE the SDC (flow or shift), and FLOW_ECO_SETUP
-# says whether setup is repaired as well as hold.
+# Timing repair on the routed block with extracted parasitics, then routing and fill again.
+# FLOW_ECO_IN and FLOW_ECO_OUT name the databases, FLOW_ECO_MODE the SDC (flow or shift), FLOW_ECO_SETUP
+# says whether setup is repaired as well as hold, and FLOW_ECO_HOLD_MARGIN gives the hold margin in ps.
+# Setup is repaired with a margin of 20 ps: routing every net again moved the worst setup slack of run 8
+# from +0.2 ps (repaired) to -7.2 ps.
 
 source flow/stages/corners.tcl
 read_db $::env(FLOW_DB)/$::env(FLOW_ECO_IN).odb
 set block [ord::get_db_block]
 set mode $::env(FLOW_ECO_MODE)
-set ::clock_tree_built 1
-read_sdc flow/sdc/keelung_bpu_$mode.sdc
-set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -38,8 +37,14 @@ proc report_corners {when} {
     return $worst
 }
 
+# The SDC comes after the parasitics: its port budgets count from the register nearest the mean clock
+# arrival, and read before them it picks that register on ideal wires. Run 8 then showed -7.2 ps where
+# sign-off, which reads its SDC on extracted wires, showed -15.0 ps (an ic_stall path).
 define_process_corner -ext_model_index 0 X
 extract $::env(FLOW_ECO_OUT)_before
+set ::clock_tree_built 1
+read_sdc flow/sdc/keelung_bpu_$mode.sdc
+set_propagated_clock [all_clocks]
 set worst [report_corners before]
 if {$worst >= 0} {
     puts "eco: nothing to repair"
@@ -56,10 +61,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$::env(FLOW_ECO_SETUP)} {
-    repair_design
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    repair_design -slew_margin 10
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 5 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -skip_buffer_removal
 
 # Only new and resized cells move while they are legalized.
 set kept {}
@@ -116,8 +121,10 @@ if {[file exists $reports/eco_${mode}_drc.rpt]} {
 }
 puts "eco: $violations violations left by the router"
 
+# The database is written before extraction, which drops the router's patches (run 8's GDS then lacked
+# three wire pieces that sign-off's trace expected).
+write_db $::env(FLOW_DB)/$::env(FLOW_ECO_OUT).odb
 extract $::env(FLOW_ECO_OUT)_after
 report_corners after
 report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
-write_db $::env(FLOW_DB)/$::env(FLOW_ECO_OUT).odb

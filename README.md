@@ -8,30 +8,39 @@ resolve and retire train. It is one flat block in ASAP7 at 900 MHz with eleven
 128x64 register-file macros in an L-shaped outline, with full scan, March C-
 BIST over every macro and an IEEE 1149.1 TAP.
 
-The design is **not signed off**, and the RTL is not frozen. Run r06 gave the
-first routed, filled GDS (0 router markers) and a whole `signoff run`: routing,
-LVS, DRC, IR drop, power and crossings pass; setup (-122.9 ps at SS) and hold
-(-53.9 ps at FF) miss after routing, since no repair on the routed database
-has been run yet. Every miss is in `signoff/pending`.
+The design is **not signed off**: the last whole `signoff run` (run r09)
+ends SIGNOFF OPEN, with one miss on the pending list. Setup (+3.9 ps at SS)
+and hold (+5.1 ps at FF) are met in every mode with extracted parasitics, and
+routing, DRC, LVS, IR drop, power, crossings, equivalence and gate-level
+simulation pass. The miss: clock slew 70.4 ps at the typical corner, against
+60, on 11 clock pins of one queue clock leaf (`signoff/pending`).
 
-![Routed block, run r06](runs/keelung_bpu_routed.png)
+**RTL freeze**: `rtl/` is frozen at commit 36321b1, its last change. Changes
+after it are to the flow, constraints, scripts, documents and the simulation
+model of the register-file macro (commit 0d3a272), none to the RTL.
+
+![Routed block, run r09](runs/keelung_bpu_routed.png)
 
 ## Targets and results
 
+Outline: 177.552 x 111.240 um with a notch of 88.776 x 55.620 um at the upper
+right, from (88.776, 55.620); die 19,751 um2, core of the L 14,194 um2.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | -0.4 ps after tree and repair, estimated parasitics; -19.9 ps at legal placement | `runs/r05_leaf_scan_route.rst`, `runs/r04_back_half_56.rst` |
-| hold, 8 ps uncertainty | met at SS and FF | +8.1 ps SS, +5.0 ps FF in func and bist, +5.1 ps FF in shift, after repair, estimated parasitics | r05 |
-| throughput of the sustained workload | 1000 fetch blocks per kcycle | 1000 | bench `+test=workload` |
+| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | +3.9 ps, extracted, all modes (sign-off) | `runs/r09_eco.rst` |
+| hold, 8 ps uncertainty | met at SS, TT and FF | +5.1 ps at FF, extracted, all modes (sign-off) | r09 |
+| throughput of the sustained workload | 1000 fetch blocks per kcycle | 1000 | bench `+test=workload`, sign-off of r09 |
 | queue entries | 32 to 56, planned 40 | 56 (largest accepted, see below) | r01, r02 |
-| placed cells | about 50,000 (estimate) | 30,431 placed, 33,514 after tree and repair; planned size corrected to about 31,000 | r04, r05 |
-| utilization over the L | 54% at RTL freeze | 53.8% at synthesis, 57.5% placed, 60.3% after repair | r05 |
-| scan | 16 chains within one flop, lockup latch at each clock change | 16 chains of 399 and 400 flops, 2 lockup latches, 94 flops left out (`tck` and reset synchronizers) | r05 (`scripts/check_scan.py`) |
-| macro clock | about 30 ps ahead of the flops | 27 to 40 ps ahead at SS | r05 |
-| SLVT share | at most 35% of cells | 8.3% after repair (`scripts/vt_mix.py`) | r05's repaired netlist |
-| BIST through the TAP | pass within 5,000 core cycles | done 882 core cycles after the start, all 11 pass (`scripts/bist_tap.sh` on the repaired netlist) | r05 |
-| static IR drop | 2.4% at the workload's power | estimate 2.1% VDD, 3.2% VSS at 30.7 mW; VSS not met | r05 |
-| setup and hold with extracted parasitics, all modes | met | setup -122.9 ps SS, hold -53.9 ps FF; not met | r06 |
+| placed cells | about 50,000 (estimate) | 30,431 placed; 34,954 in the final layout, 2,874 of them hold buffers; planned size corrected to about 31,000 | r04, r09 |
+| utilization over the L | 54% at RTL freeze | 53.8% at synthesis, 57.5% placed, 60.8% final | r05, r09 |
+| scan | 16 chains within one flop, lockup latch at each clock change | 16 chains of 399 and 400 flops, 2 lockup latches, 94 flops left out (`tck` and reset synchronizers); shift simulation through all chains passes | r09 (`scripts/check_scan.py`, `scripts/scan_shift.py`) |
+| macro clock | about 30 ps ahead of the flops | 28 to 42 ps at SS on estimates; 44 to 63 ps at SS once routed | r07, r08 |
+| clock slew | at most 60 ps at TT | 70.4 ps on 11 pins of one queue leaf; **not met** | r09 |
+| SLVT share | at most 35% of cells | 8.2% (`scripts/vt_mix.py`) | r09's final netlist |
+| BIST through the TAP | pass within 5,000 core cycles | done 882 core cycles after the start, all 11 pass (`scripts/bist_tap.sh`) | r09's final netlist |
+| static IR drop | 2.4% at the workload's power | passes in sign-off with the bump feed points | r09 |
+| power of the sustained workload | in the limits | 26.6 mW (macros counted at 1.5 mW each) | r09 |
 
 Trial synthesis gave half the estimated cell count, so the queue uses the
 largest size the specification accepts, and the plan states the corrected
@@ -50,20 +59,23 @@ size. The design is not padded.
   supply; each of these was provoked once.
 - `signoff run --early` on the placed database.
 - `scripts/check_floorplan.py` on the placed database (utilization over the
-  L, notch keep-out, pin sides, macro orientation, routing layers, scan once
-  stitched); it was seen to fail on `tests/cases/check_floorplan_bad.def`.
+  L, notch keep-out, pin sides, macro orientation, routing layers).
 
-Outside CI, with the repaired (unrouted) database of run r05 standing in for
-the final one, `signoff run` passed structure, crossings (9 of 9), equivalence
-(6 of 6), RTL match, gate-level simulation (24 of 24), size, placement and
-macros. Its grid check failed on the hold buffers' supply pins, which the
-routing stage connects, and the timing checks could not run without routed
-wires. Our own scripts (`make checks`: scan shift through all 16 chains,
-four-state simulation in Icarus, BIST through the TAP, SLVT share) pass on
-that database and fail on their bad inputs (`make checks-bad`). Timing with
-extracted parasitics, power, IR drop, DRC and LVS have not been run on a
-routed block. `make signoff` (build to GDS and views, then the command and
-every own script) exists but has not been run end to end.
+Outside CI, on run r09 (`runs/r09_eco.rst`):
+
+- The whole `signoff run --record`: 28 checks pass; clocks is open on the
+  clock slew above; frozen, antenna, levels and faults have nothing to judge.
+  Its figures are in `runs/signoff.csv` (written by `--record`), its summary
+  in `runs/r09_signoff_summary.txt`.
+- `make checks` on the final netlist: scan shift through all 16 chains,
+  four-state simulation in Icarus on the RTL and the netlist, SLVT share,
+  BIST through the TAP. `make checks-bad` sees each of them, the scan check
+  and the floorplan check fail on a bad input.
+- `make flow-views`: abstract, Liberty and SPEF per corner (each in a session
+  of its own), SDC by mode, netlist and GDS, read back together.
+- `make signoff` (every result from a clean checkout, then the command and
+  every own script) has its parts run one by one on this build, not as one
+  target from a clean checkout.
 
 ## Using it
 
@@ -77,10 +89,11 @@ and Python from Debian where missing.
 | `make ci` | the test command: function checks, flow to placement, early sign-off, floorplan check |
 | `make function` | lock, design, bench and mutants through `signoff` |
 | `make flow-place` | ORFS synthesis, then our floorplan, macro, pin, grid, scan-swap and placement stages |
-| `make flow-cts flow-stitch flow-repair flow-route flow-final` | clock trees, scan chains, repair, routing and fill, final database and GDS |
+| `make flow-cts flow-stitch flow-repair flow-route flow-eco flow-final` | clock trees, scan chains, repair, routing with repair on the global route, repair on extracted parasitics and routing again, final database and GDS |
 | `make flow-views` | hand-off views: abstract, Liberty and SPEF per corner, SDC by mode, netlist, GDS |
-| `make signoff` | everything to GDS and views, then `signoff run` and `make checks` (outside CI) |
+| `make signoff` | everything to GDS and views, then `signoff run`, the floorplan and scan checks, `make checks` and `make checks-bad` (outside CI) |
 | `make checks` | our own scripts on the final layout (scan shift, four-state, BIST through the TAP, SLVT share) |
+| `make checks-bad` | each own script, the scan check and the floorplan check on a bad input, where each must fail |
 | `make cases` | regenerates the bench's expected results from the Python model |
 
 `build/` holds every result; each stage reruns when its inputs' content
