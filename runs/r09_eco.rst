@@ -64,4 +64,11 @@ bound in place of a false path, which had matched no path). The stages read
 only the flow and shift constraints, which that change leaves as they were,
 so the stage stamps in ``build/flow/stamps`` were refreshed by hand instead
 of placing and routing again; sign-off and the views read the new file. A
-clean build runs every stage with it.
+clean build runs every stage with it. CI on that commit then failed in
+``signoff run --early``: on the placed block the chains are not stitched,
+``scan_out`` is tied low, and the bound matched no path (``exceptions``). The
+bound now applies only once lockup latches exist; ``make early`` passes
+(``build/runs/r09_early.log``) and ``signoff run --only
+sdc,constrained,exceptions`` on the final block passes again
+(``build/runs/r09_sdc.log``), with the same effective constraints as the
+recorded run.

@@ -131,7 +131,10 @@ if {$sdc_mode eq "shift"} {
         # like the resets it has no port budget: the zero delay only names the clock, and the bound is one
         # core period.
         set_output_delay -clock clk 0 $scan_outputs
-        set_max_delay $clk_period -to $scan_outputs
+        # Before the chains are stitched (no lockup latch yet), scan_out is tied low and has no path to bound.
+        if {[llength [get_cells -quiet scan_lockup_*]]} {
+            set_max_delay $clk_period -to $scan_outputs
+        }
     }
 }
 
