@@ -17,13 +17,14 @@ define mode_timing
 	done
 endef
 
-.PHONY: flow-cts flow-stitch flow-repair flow-route flow-eco flow-final flow-scan-check
+.PHONY: flow-cts flow-stitch flow-repair flow-route flow-eco flow-clock flow-final flow-scan-check
 
 flow-cts: $(FLOW_DB)/8_cts.odb
 flow-stitch: $(FLOW_DB)/9_stitch.odb
 flow-repair: $(FLOW_DB)/10_repair.odb
 flow-route: $(FLOW_DB)/11_route.odb
 flow-eco: $(FLOW_DB)/12_eco_last.odb
+flow-clock: $(FLOW_DB)/12_clock_hold.odb
 flow-final: $(FLOW_DB)/final.odb
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_DB)/7_place.odb FORCE
@@ -38,8 +39,12 @@ $(FLOW_STAMPS)/eco.sha: $(FLOW_DB)/11_route.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/route.sha flow/stages/eco.tcl)
 $(FLOW_STAMPS)/eco_last.sha: $(FLOW_DB)/12_eco.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/stages/eco.tcl)
-$(FLOW_STAMPS)/finish.sha: $(FLOW_DB)/12_eco_last.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/eco_last.sha flow/stages/finish.tcl flow/stages/image.py)
+$(FLOW_STAMPS)/clock.sha: $(FLOW_DB)/12_eco_last.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/eco_last.sha flow/stages/clock_eco.tcl)
+$(FLOW_STAMPS)/clock_hold.sha: $(FLOW_DB)/12_clock.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/clock.sha flow/stages/eco.tcl scripts/clock_slew.tcl)
+$(FLOW_STAMPS)/finish.sha: $(FLOW_DB)/12_clock_hold.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/clock_hold.sha flow/stages/finish.tcl flow/stages/image.py)
 
 # Clock trees
 $(FLOW_DB)/8_cts.odb: $(FLOW_STAMPS)/cts.sha
@@ -86,6 +91,29 @@ $(FLOW_DB)/12_eco_last.odb: $(FLOW_STAMPS)/eco_last.sha
 		> $(FLOW_LOGS)/12_eco_last.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_last.log | tail -20; rm -f $@; exit 1)
 	grep "^eco:" $(FLOW_LOGS)/12_eco_last.log
 	$(call mode_timing,12_eco_last)
+
+# Clock leaves over 55 ps at TT on the routed block get a second driver, and every net is routed again
+# (clock_eco.tcl). That reroute moves hold by some ps (run 11's database: -1.4 ps at FF), so a round of
+# eco.tcl under the flow's constraints repairs hold only, and the worst register clock slew at TT is read
+# on that round's extraction (scripts/clock_slew.tcl, as make clock-slew reads sign-off's parasitics).
+$(FLOW_DB)/12_clock.odb: $(FLOW_STAMPS)/clock.sha
+	$(ROUTE_RUN) flow/stages/clock_eco.tcl > $(FLOW_LOGS)/12_clock.log 2>&1 \
+		|| (grep -E "rror|clock_eco:" $(FLOW_LOGS)/12_clock.log | tail -20; rm -f $@; exit 1)
+	grep "^clock_eco:" $(FLOW_LOGS)/12_clock.log
+	$(call mode_timing,12_clock)
+
+# A round with nothing to repair writes no extraction of its own: its input's then stands.
+$(FLOW_DB)/12_clock_hold.odb: $(FLOW_STAMPS)/clock_hold.sha | build/views/fakeregfile_128x64.lib
+	rm -f $(FLOW_BUILD)/12_clock_hold_after.spef
+	FLOW_ECO_IN=12_clock FLOW_ECO_OUT=12_clock_hold FLOW_ECO_MODE=flow FLOW_ECO_SETUP=0 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
+		> $(FLOW_LOGS)/12_clock_hold.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_clock_hold.log | tail -20; rm -f $@; exit 1)
+	grep "^eco:" $(FLOW_LOGS)/12_clock_hold.log
+	$(call mode_timing,12_clock_hold)
+	spef=$(FLOW_BUILD)/12_clock_hold_after.spef; test -f $$spef || spef=$(FLOW_BUILD)/12_clock_hold_before.spef; \
+	SLEW_ODB=$@ SLEW_SPEF=$$spef SLEW_CORNER=TT SLEW_MODE=func \
+		openroad -no_init -threads $(FLOW_THREADS) -exit scripts/clock_slew.tcl > $(FLOW_LOGS)/12_clock_hold_slew.log 2>&1 \
+		|| (tail -5 $(FLOW_LOGS)/12_clock_hold_slew.log; rm -f $@; exit 1)
+	grep "^clock_slew:" $(FLOW_LOGS)/12_clock_hold_slew.log
 
 # Final database, DEF, netlist, GDS and picture
 $(FLOW_DB)/final.odb: $(FLOW_STAMPS)/finish.sha

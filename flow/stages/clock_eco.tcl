@@ -1,11 +1,8 @@
 # Clock leaves split on the routed block where a register clock pin exceeds the clock slew limit
-# NOT PART OF THE FLOW: no make target runs this stage. It was run once by hand on run 11's 12_eco_last.odb
-# (FLOW_DB, FLOW_BUILD and FLOW_HOME set as for the other stages, 14 threads) and wrote 12_clock.odb: one leaf
-# split, no router marker, worst register clock slew 52.0 ps at TT (70.6 before), but hold at FF -1.4 ps under
-# the flow's constraints after the reroute (+3.3 before). A round of eco.tcl on that database under the flow's
-# constraints with hold repair only (FLOW_ECO_SETUP=0, margin 5 ps) then gave 31 hold buffers, no marker,
-# setup +15.0 ps, hold +3.6 ps at FF and a worst register clock pin of 53.9 ps at TT (scripts/clock_slew.tcl
-# on that round's extraction). Neither ran inside a make build or under sign-off.
+# Stage 12_clock (flow/back.mk), after the last round on extracted parasitics; a hold-only round of eco.tcl
+# (12_clock_hold) follows, since this stage's reroute moves hold by some ps. On run 11's 12_eco_last.odb, run
+# by hand outside a make build at 14 threads, it split one leaf and reached 52.0 ps with no router marker,
+# and hold at FF fell from +3.3 to -1.4 ps under the flow's constraints; the hold round then gave +3.6 ps.
 #
 # Sign-off allows 60 ps at TT on the clock pins of registers. Each round on extracted parasitics routes every
 # net again, clock leaves included, and run 11's last round left two pins of one queue leaf at 70.6 ps: its
