@@ -164,8 +164,8 @@ differs from the signed-off copy. The specification limits static drop to 3%
 per rail, shared between the chip and the block.
 
 In sign-off the block's own static drop at the workload's power (26.7 mW in
-run r11) is 1.52% on VDD and 1.73% on VSS with ideal supplies at these feed
-points, so 1.90% and 2.16% at 1.25 times that power. The chip's bump network
+run r12) is 1.52% on VDD and 1.73% on VSS with ideal supplies at these feed
+points, so 1.90% and 2.17% at 1.25 times that power. The chip's bump network
 and package come on top, and the two must share the 3%. With every macro
 input toggling at half rate (an estimate on run r09), the block takes 2.02%
 and 2.33% at 1.25 times, which leaves the chip about 0.7% on VSS.

@@ -128,3 +128,13 @@ this file.
      - 0 router markers; DRC, routing and LVS pass
      - 5,458
      - 34,565
+   * - ``r12_release``
+     - 4d2cc92
+     - release build from a clean clone in one make invocation: as run 11, then a clock leaf split on the routed block and a hold-only round; GDS, views, hand-off; whole sign-off run, SIGNOFF PASS
+     - +15.0 (sign-off)
+     - 0
+     - +3.6 FF (sign-off, all modes)
+     - 0
+     - 0 router markers; DRC, routing and LVS pass
+     - 5,461
+     - 34,597
