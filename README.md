@@ -161,9 +161,8 @@ checkout.
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of 4d2cc92 with an empty
-HOME in CI_MINUTES minutes. The later commits change documents and records
-only.
+`make ci` (what CI runs) passed from a clean clone of 116f020 (the records of
+run r12 on top of 4d2cc92) with an empty HOME in 6 minutes.
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
