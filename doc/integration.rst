@@ -6,8 +6,9 @@ in its notch. The block is an L of 177.552 x 111.240 um with the upper right
 88.776 x 55.620 um removed, from (88.776, 55.620) to (177.552, 111.240) in the
 block's own coordinates. Nothing of the block lies in the notch on any layer,
 so the tag array may use every layer there. Figures below come from run
-``r09``, the routed database of the last whole sign-off run, which is not
-signed off (see the README).
+``r12``, the release build of release 1.1, which is signed off, and from
+``make handoff`` and its checks on that run's database, unless a figure names
+another run.
 
 Hand-off folder
 ---------------
@@ -32,8 +33,11 @@ script that wrote it and its sha256.
    * - ``keelung_bpu.v``
      - final netlist, without fill and tap cells
    * - ``keelung_bpu_func_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models in functional mode at SS, TT and FF, each written in an
-       OpenROAD session of its own
+     - late timing models in functional mode at SS, TT and FF, each written
+       in an OpenROAD session of its own, for setup
+   * - ``keelung_bpu_func_slow_early.lib``, ``_typical_early.lib``,
+       ``_fast_early.lib``
+     - early timing models of the same corners, for hold (see Timing models)
    * - ``keelung_bpu_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics
    * - ``keelung_bpu_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
@@ -193,9 +197,11 @@ Clocks
 In scan shift ``clk`` and ``ring_clk`` come from one 100 MHz tester clock.
 
 The models carry each clock's insertion delay as clock tree path arcs, from
-the port to the earliest and latest register clock pin:
+the port to the earliest and latest register clock pin. The figures below are
+the block side of ``make handoff-lib-check`` (``scripts/handoff_lib_check.tcl``
+on the netlist and SPEF, without derates), which the models match to 0.1 ps:
 
-.. list-table:: Insertion delay from the models (ps, rising edge)
+.. list-table:: Insertion delay (ps, rising edge), run r12
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -204,25 +210,25 @@ the port to the earliest and latest register clock pin:
      - TT
      - FF
    * - ``clk``
-     - 179.6 to 283.8
-     - 132.5 to 217.7
-     - 103.5 to 180.0
+     - 184.9 to 284.9
+     - 137.2 to 219.0
+     - 109.9 to 181.0
    * - ``ring_clk``
-     - 220.6 to 227.7
-     - 164.2 to 169.5
-     - 130.8 to 135.0
+     - 245.5 to 253.0
+     - 182.6 to 188.1
+     - 145.3 to 149.7
    * - ``tck``
-     - 54.5 to 61.1
-     - 41.0 to 46.7
-     - 33.1 to 38.6
+     - 54.5 to 60.9
+     - 40.9 to 46.3
+     - 33.0 to 38.1
 
 The earliest ``clk`` figure is the macros' own branch. Their clock pins are
 driven early on purpose, from a buffer beside the clock port, so that their
-inputs need fewer hold buffers. Measured on the block with its SPEF, the macros' clock pins see the edge 179.6
-to 201.3 ps after the port at SS, against a mean of 243.9 ps over all
-registers, so they lead by 43 to 64 ps (33 to 45 ps at FF). A parent clock tree
-balanced to the models' latest figure therefore meets the block's flops, not
-its macros.
+inputs need fewer hold buffers. In the same check the macros' clock pins see
+the edge 184.9 to 234.3 ps after the port at SS, against a mean of 246.4 ps
+over all registers, so they lead by 12.1 to 61.5 ps (12.9 to 40.0 ps at FF).
+A parent clock tree balanced to the models' latest figure therefore meets the
+block's flops, not its macros.
 
 Resets
 ------
@@ -300,6 +306,26 @@ In shift mode every core and ring port has 5000 ps at 100 MHz. Outside shift
 Timing models
 -------------
 
+Each corner has two models. The late model (``keelung_bpu_func_slow.lib``
+and so on) is written by ``write_timing_model`` and carries, for every
+output, the clock-to-output delay of the latest path, so the parent times
+setup with it. The early model (``keelung_bpu_func_slow_early.lib``) is the
+same model with each clock-to-output arc taken from the earliest path to that
+output, at every load of the arc's table (``scripts/early_model.py``, from
+delays that the views stage times in the model's own session). The parent
+times hold with it. Its setup and hold constraints at the inputs and its
+clock tree path arcs are those of the late model. In OpenSTA or OpenROAD the
+parent reads both for each of its corners::
+
+    read_liberty -corner slow -max keelung_bpu_func_slow.lib
+    read_liberty -corner slow -min keelung_bpu_func_slow_early.lib
+
+With one corner and no ``-corner`` option, ``read_liberty -max`` and
+``read_liberty -min`` do the same. A tool that takes one library per corner
+must use the late model for setup and the early model for hold in separate
+analyses. Reading the late model alone for hold is optimistic on every
+output.
+
 The models were written from ``model/keelung_bpu_func.sdc``, which is the
 functional SDC without ``set_driving_cell``, because ``write_timing_model``
 would add that driver to every arc. It also leaves ``scan_en``,
@@ -310,44 +336,78 @@ that the logic does not read (``ex0_target[1:0]``, ``ex1_target[1:0]``,
 either. Time the models with propagated clocks. With an ideal clock OpenSTA
 takes the model's own latency off its clock-to-output arcs.
 
-``make handoff-lib-check`` compares each model with the block at its corner
+``make handoff-lib-check`` compares the models with the block at each corner
 (``scripts/handoff_lib_check.tcl``, ``scripts/handoff_lib_compare.py``). Both
 sides are timed in OpenSTA under the same clocks and port budgets, from the
-clock's edge at the port, the block from its netlist and SPEF. The check
-passes when every port group's worst setup and hold slack and each clock's
-earliest and latest insertion agree within 2 ps. The exception is hold on
-outputs. The model has one clock-to-output arc per output, taken from the
-latest path, so the earliest output change lies below it, and the model's
-output hold slack may read up to 20 ps high.
+clock's edge at the port, the block from its netlist and SPEF, the models
+read as above. The check passes when every port group's worst setup and hold
+slack and each clock's earliest and latest insertion agree within 2 ps. The
+table is that check's output on run r12 (model minus block, SS / TT / FF). A
+positive figure means the model reads more slack than the block.
 
-.. list-table:: Model minus block, worst over the port groups (ps)
+.. list-table:: Model minus block by port group (ps, SS / TT / FF), run r12
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 30 35 35
 
-   * - check
-     - SS
-     - TT
-     - FF
-   * - setup
-     - +1.3
-     - +1.0
-     - +1.0
-   * - hold at inputs
-     - 0.0
-     - 0.0
-     - 0.0
-   * - hold at outputs
-     - +17.4 (``scan_out``)
-     - +11.5 (``scan_out``)
-     - +8.8 (``scan_out``)
-   * - clock insertion
-     - 0.0
-     - 0.0
-     - 0.0
+   * - port group
+     - setup
+     - hold
+   * - cache inputs (``ic_stall``, ``ic_rsp_*``)
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
+   * - cache outputs (``ic_ptr_*``)
+     - +1.8 / +1.2 / +1.2
+     - -1.1 / -1.1 / -1.1
+   * - execute inputs (``ex0_*``, ``ex1_*``)
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
+   * - execute outputs (``ex_mispredict_*``)
+     - +0.6 / +0.5 / +0.6
+     - -0.5 / -0.5 / -0.6
+   * - retire inputs (``rt_commit_*``, ``rt_flush_*``)
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
+   * - retire output (``rt_ready``)
+     - +0.6 / +0.5 / +0.5
+     - -0.5 / -0.5 / -0.5
+   * - decode outputs (``dec_*``)
+     - +0.4 / +0.4 / +0.4
+     - -0.4 / -0.4 / -0.4
+   * - ring inputs
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
+   * - ring output (``ring_out``)
+     - +0.4 / +0.4 / +0.4
+     - -0.4 / -0.4 / -0.4
+   * - TAP inputs (``tms``, ``tdi``)
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
+   * - TAP output (``tdo``)
+     - +0.4 / +0.4 / +0.4
+     - -0.4 / -0.4 / -0.4
+   * - resets (``rst_n``, ``ring_rst_n``, ``trst_n``)
+     - 0.0 / 0.0 / 0.0
+     - not timed (see Resets)
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
+   * - ``scan_out``
+     - +0.6 / +0.5 / +0.5
+     - -0.6 / -0.6 / -0.6
 
-Therefore the parent keeps a hold margin on the block's outputs of the size
-in the last row but one. ``make handoff-lib-check-bad`` reads the SS model
-against the FF block and passes only when the check fails.
+Each clock's earliest and latest insertion agrees within 0.1 ps at every
+corner. Output hold now reads at most 1.1 ps low, which is on the safe side.
+With the late model read for hold, as release 1.1's notes had it, output hold
+read 8.7 (``tdo``) to 17.4 ps (``scan_out``) high at SS on the same run.
+``make handoff-lib-check-bad`` reads the SS model against the FF block, and
+the SS late model in place of the early one, and passes only when the check
+fails on setup and on output hold respectively.
+
+At the smallest load of the tables (1.44 fF) ``write_timing_model``'s late
+arcs read up to 3.7 ps below the block's latest path at SS (2.3 at TT, 1.6 at
+FF), so setup on a lightly loaded output can be that much optimistic. At the
+other loads they lie within 0.5 ps of it. The early arcs are the block's
+earliest delays, or the late arc where that is lower.
 
 Test access
 -----------
@@ -356,16 +416,18 @@ The TAP pins are on the left edge and are reached from the chip's test
 controller at 50 MHz. The 16 scan chains run between ``scan_in[i]`` and
 ``scan_out[i]`` on the bottom edge, six of 400 flops and ten of 399, and load
 in 400 cycles (4 us at 100 MHz) with ``scan_en`` and ``test_mode`` high and
-``rst_n`` low. BIST is started and read through the TAP: the run takes 774
-core cycles after a start of 3, well inside the 5,000 that the requirements
-allow. *Keelung-BPU test and control* describes the procedures, and the
-``test/`` files give every value in machine-readable form.
+``rst_n`` low. Chain 0 alone changes clock, to ``ring_clk`` and back, with a
+lockup latch at each change (``scan_lockup_0_174`` and ``scan_lockup_0_218``).
+BIST is started and read through the TAP: the run takes 774 core cycles after
+a start of 3 (``test/keelung_bpu_bist.json``), well inside the 5,000 that the
+requirements allow. *Keelung-BPU test and control* describes the procedures,
+and the ``test/`` files give every value in machine-readable form.
 
 ``make handoff-test`` is the integrator's test run. It reads only the hand-off
 folder: it shifts a pattern through every chain of the netlist and compares it
 at ``scan_out``, runs BIST through the TAP and reads pass on all eleven
 macros, and plants a stuck bit in one macro's reads to see the fail reported
-on that macro alone. On run ``r09`` the shift compared 2,570 bits over 559
+on that macro alone. On run ``r12`` the shift compared 2,570 bits over 559
 cycles without a mismatch, and the TAP read done 882 core cycles after the
 start with all eleven macros passing; that count includes the crossing back to
 ``tck`` and the status reads. With bit 17 of ``u_gct1`` stuck, the status named

@@ -508,8 +508,9 @@ flow's description.
      - the TAP sequence that starts and reads BIST, its cycle counts and
        limit, and the done, pass and fail bit of each macro in index order
 
-In run ``r09`` the chains hold 6,390 flops: chains 0 to 5 have 400 and chains
-6 to 15 have 399. Chain 0 is the only one that changes clock. Its
+In run ``r12`` (release 1.1), as ``test/keelung_bpu_scan.json`` gives them
+(``scripts/handoff_test_description.py``), the chains hold 6,390 flops: chains
+0 to 5 have 400 and chains 6 to 15 have 399. Chain 0 is the only one that changes clock. Its
 bits 0 to 173 are on ``clk``, bits 174 to 217 on ``ring_clk`` and bits 218 to
 399 on ``clk`` again, with a lockup latch at each change
 (``scan_lockup_0_174`` on ``clk`` and ``scan_lockup_0_218`` on ``ring_clk``).

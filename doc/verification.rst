@@ -110,16 +110,19 @@ Runs
 Results
 -------
 
-``make function`` (``signoff run --only lock,design,bench,coverage,mutants``)
-passed in sign-off run r09 with 28 of 30 mutants over all modules and 17 of
-20 in control logic caught, and with 100% of the RTL's 880 lines and 400
-branches covered. The same run passed gate-level simulation (24 of 24 runs,
-on the synthesized and the final netlist) and both equivalence checks, the
-final netlist against the synthesized one and against the RTL.
+The release build, run r12 (release 1.1, commit 4d2cc92), ran sign-off on the
+current bench, model and RTL. All 12 bench runs above passed, with 100% of the
+RTL's 880 lines and 400 branches covered. The mutant draw gave 30 of 30
+caught over all modules and 20 of 20 in control logic. Gate-level simulation
+passed 24 of 24 runs (the 12 runs on the synthesized and on the final
+netlist, each from four start states), and both equivalence checks passed:
+the final netlist against the synthesized one (6,484 registers) and against
+the RTL (6,498 registers).
 
-The local-history loop of the workload run and the lagged parts of ``mix``
-and ``global`` came after r09, and the ring of ``mix`` came after them. The
-middle column below is ``signoff run --only bench,coverage,mutants`` on
+The bench grew after sign-off run r09, the last one before the local-history
+loop of the workload run, the lagged parts of ``mix`` and ``global``, and the
+ring of ``mix``. The table shows what each addition caught. The middle column
+is ``signoff run --only bench,coverage,mutants`` on
 commit 59ed8e59672ea70dc24e293204405b21594fa099. The last column is the
 same command on that commit plus the ring (bench, model and ``mix`` case
 changes), with the RTL and the mutant draw unchanged:
@@ -180,5 +183,4 @@ bench seeds that we tried, as a drained run does not depend on the seed.
        instead of 1, so block 967 is predicted taken at slot 5 (mask
        ``00100000``) where the model gives the exit in slot 7
 
-No mutant of the draw survives. Gate-level simulation has not been run with
-the lagged parts or the ring.
+No mutant of the draw survives, as run r12 confirmed on the whole bench.

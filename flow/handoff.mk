@@ -73,30 +73,43 @@ handoff-test-bad: $(HANDOFF)/keelung_bpu_manifest.tsv
 # Timing models against the block, each corner and each side in a session of its own
 HANDOFF_LIB_RUN = sta -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/handoff_lib_check.tcl
 
+# One side at one corner (corner, side, result path without suffix, model overrides), and the comparison of
+# both sides (corner, block result, model result, late model, log)
+handoff_lib_side = HANDOFF=$(HANDOFF) CORNER=$(1) SIDE=$(2) RESULT=$(3).txt $(4) $(HANDOFF_LIB_RUN) > $(3).log 2>&1
+handoff_lib_compare = python3 scripts/handoff_lib_compare.py $(1) $(2).txt $(3).txt $(4) > $(5); cat $(5)
+
 handoff-lib-check: $(HANDOFF)/keelung_bpu_manifest.tsv
 	@mkdir -p $(HANDOFF_WORK)/lib_check
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 		for side in block model; do \
-			HANDOFF=$(HANDOFF) CORNER=$$corner SIDE=$$side RESULT=$(HANDOFF_WORK)/lib_check/$${corner}_$$side.txt \
-				$(HANDOFF_LIB_RUN) > $(HANDOFF_WORK)/lib_check/$${corner}_$$side.log 2>&1 || status=1; \
+			$(call handoff_lib_side,$$corner,$$side,$(HANDOFF_WORK)/lib_check/$${corner}_$$side) || status=1; \
 		done; \
 		python3 scripts/handoff_lib_compare.py $$corner $(HANDOFF_WORK)/lib_check/$${corner}_block.txt \
 			$(HANDOFF_WORK)/lib_check/$${corner}_model.txt $(HANDOFF)/keelung_bpu_func_$$corner.lib || status=1; \
 	done; \
 	exit $$status
 
-# The slow model read against the block at the fast corner
+# The slow model read against the block at the fast corner, the late model standing in for the early one, and
+# an early model written from latest delays that the late model does not match
+HANDOFF_LIB_BAD = $(HANDOFF_WORK)/lib_check_bad
+
 handoff-lib-check-bad: $(HANDOFF)/keelung_bpu_manifest.tsv
-	@mkdir -p $(HANDOFF_WORK)/lib_check_bad
-	HANDOFF=$(HANDOFF) CORNER=fast SIDE=block RESULT=$(HANDOFF_WORK)/lib_check_bad/fast_block.txt \
-		$(HANDOFF_LIB_RUN) > $(HANDOFF_WORK)/lib_check_bad/fast_block.log 2>&1
-	HANDOFF=$(HANDOFF) CORNER=fast SIDE=model MODEL=$(HANDOFF)/keelung_bpu_func_slow.lib \
-		RESULT=$(HANDOFF_WORK)/lib_check_bad/fast_model.txt $(HANDOFF_LIB_RUN) > $(HANDOFF_WORK)/lib_check_bad/fast_model.log 2>&1
-	python3 scripts/handoff_lib_compare.py fast $(HANDOFF_WORK)/lib_check_bad/fast_block.txt \
-		$(HANDOFF_WORK)/lib_check_bad/fast_model.txt $(HANDOFF)/keelung_bpu_func_slow.lib \
-		> $(HANDOFF_WORK)/lib_check_bad/compare.log; \
-		cat $(HANDOFF_WORK)/lib_check_bad/compare.log; \
-		grep -q "cache_in .*setup.*FAIL$$" $(HANDOFF_WORK)/lib_check_bad/compare.log \
-		&& grep -q "^handoff_lib_compare: fast: FAIL$$" $(HANDOFF_WORK)/lib_check_bad/compare.log
+	@mkdir -p $(HANDOFF_LIB_BAD)
+	$(call handoff_lib_side,fast,block,$(HANDOFF_LIB_BAD)/fast_block)
+	$(call handoff_lib_side,fast,model,$(HANDOFF_LIB_BAD)/fast_model,MODEL=$(HANDOFF)/keelung_bpu_func_slow.lib)
+	$(call handoff_lib_compare,fast,$(HANDOFF_LIB_BAD)/fast_block,$(HANDOFF_LIB_BAD)/fast_model,$(HANDOFF)/keelung_bpu_func_slow.lib,$(HANDOFF_LIB_BAD)/compare.log); \
+		grep -q "cache_in .*setup.*FAIL$$" $(HANDOFF_LIB_BAD)/compare.log && grep -q "^handoff_lib_compare: fast: FAIL$$" $(HANDOFF_LIB_BAD)/compare.log
 	@echo "handoff-lib-check-bad: the slow model failed against the fast block as planted"
+	$(call handoff_lib_side,slow,block,$(HANDOFF_LIB_BAD)/slow_block)
+	$(call handoff_lib_side,slow,model,$(HANDOFF_LIB_BAD)/slow_late_model,EARLY=$(HANDOFF)/keelung_bpu_func_slow.lib)
+	$(call handoff_lib_compare,slow,$(HANDOFF_LIB_BAD)/slow_block,$(HANDOFF_LIB_BAD)/slow_late_model,$(HANDOFF)/keelung_bpu_func_slow.lib,$(HANDOFF_LIB_BAD)/compare_late_as_early.log); \
+		grep -q "decode_out .*hold.*FAIL$$" $(HANDOFF_LIB_BAD)/compare_late_as_early.log \
+		&& grep -q "^handoff_lib_compare: slow: FAIL$$" $(HANDOFF_LIB_BAD)/compare_late_as_early.log
+	@echo "handoff-lib-check-bad: the late arcs read as early ones failed on output hold as planted"
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR > 1 && $$5 == "max" { $$7 += 10 } { print }' \
+		$(VIEWS)/keelung_bpu_func_slow_arrivals.tsv > $(HANDOFF_LIB_BAD)/slow_arrivals_late_10ps.tsv
+	python3 scripts/early_model.py $(VIEWS)/keelung_bpu_func_slow.lib $(HANDOFF_LIB_BAD)/slow_arrivals_late_10ps.tsv $(HANDOFF_LIB_BAD)/slow_early.lib \
+		> $(HANDOFF_LIB_BAD)/early_model.log 2>&1; status=$$?; cat $(HANDOFF_LIB_BAD)/early_model.log; \
+		test $$status -ne 0 && grep -q "^early_model: .* latest path .* model" $(HANDOFF_LIB_BAD)/early_model.log
+	@echo "handoff-lib-check-bad: latest delays 10 ps off the late model stopped the early model as planted"

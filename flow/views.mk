@@ -7,7 +7,8 @@ VIEW_MODES = func shift bist
 VIEW_CORNERS = slow typical fast
 VIEW_FILES = $(VIEWS)/keelung_bpu.lef $(VIEWS)/keelung_bpu.v $(VIEWS)/keelung_bpu.gds \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/keelung_bpu_$(mode).sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/keelung_bpu_func_$(corner).lib $(VIEWS)/keelung_bpu_$(corner).spef)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/keelung_bpu_func_$(corner).lib $(VIEWS)/keelung_bpu_func_$(corner)_early.lib \
+		$(VIEWS)/keelung_bpu_$(corner).spef)
 VIEW_RUN = FLOW_DB=$(abspath $(FLOW_DB)) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	/usr/bin/time -a -o $(VIEW_LOGS)/times.txt -f "$(notdir $@) %e s" openroad -no_init -threads $(FLOW_THREADS) -exit
 
@@ -34,11 +35,22 @@ $(VIEWS)/keelung_bpu_%.sdc: $(VIEWS)/views.sha
 		|| (tail -20 $(VIEW_LOGS)/sdc_$*.log; rm -f $@; exit 1)
 	grep "^views:" $(VIEW_LOGS)/sdc_$*.log
 
-# Parasitics and the functional timing model of one corner
-$(VIEWS)/keelung_bpu_func_%.lib $(VIEWS)/keelung_bpu_%.spef: $(VIEWS)/views.sha $(VIEWS)/keelung_bpu_func.sdc
+# Parasitics and the functional timing model of one corner, with the clock-to-output delays of both ends
+$(VIEWS)/keelung_bpu_func_%.lib $(VIEWS)/keelung_bpu_%.spef $(VIEWS)/keelung_bpu_func_%_arrivals.tsv: \
+		$(VIEWS)/views.sha $(VIEWS)/keelung_bpu_func.sdc
 	FLOW_VIEW=timing FLOW_MODE=func FLOW_CORNER=$* $(VIEW_RUN) flow/stages/views.tcl > $(VIEW_LOGS)/timing_$*.log 2>&1 \
 		|| (tail -20 $(VIEW_LOGS)/timing_$*.log; rm -f $(VIEWS)/keelung_bpu_func_$*.lib $(VIEWS)/keelung_bpu_$*.spef; exit 1)
 	grep "^views:" $(VIEW_LOGS)/timing_$*.log
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/keelung_bpu_func_$(corner)_arrivals.tsv)
+
+# The early model of one corner, for hold at the parent. Make picks this rule over the one above by its
+# shorter stem.
+$(VIEWS)/keelung_bpu_func_%_early.lib: $(VIEWS)/keelung_bpu_func_%.lib $(VIEWS)/keelung_bpu_func_%_arrivals.tsv scripts/early_model.py
+	python3 scripts/early_model.py $(VIEWS)/keelung_bpu_func_$*.lib $(VIEWS)/keelung_bpu_func_$*_arrivals.tsv $@.new \
+		> $(VIEW_LOGS)/early_$*.log || (cat $(VIEW_LOGS)/early_$*.log; rm -f $@.new; exit 1)
+	cat $(VIEW_LOGS)/early_$*.log
+	mv $@.new $@
 
 # The final stage writes the netlist and the GDS next to the database.
 $(VIEWS)/keelung_bpu.v: $(VIEWS)/views.sha

@@ -5,7 +5,7 @@ Run 10: release build from a clean checkout
 commit f7055df, with ``build/`` linked to an empty folder under
 ``/var/cache``: ORFS synthesis, our stages to the final database, the views,
 ``signoff run --record -j 8`` and the own scripts. Synthesis and placement came
-out exactly as in run 9 (30,431 placed cells, 57.5% of the L).
+out exactly as in run 9 on this machine (30,431 placed cells, 57.5% of the L).
 
 What changed against run 9 and why:
 

@@ -7,7 +7,7 @@ commit 5eb41b6, with ``build/`` linked to an empty folder under
 ``signoff run --record -j 8``, the own scripts and the hand-off with its
 checks, as one make invocation that ran to its end in 2 h 26 min (exit status 1, from the
 sign-off verdict). Synthesis and placement
-came out exactly as in runs 9 and 10 (30,431 placed cells, 57.5% of the L).
+came out exactly as in runs 9 and 10 on this machine (30,431 placed cells, 57.5% of the L).
 
 A first attempt at commit 3752333 also closed M1 to M3 over the strips
 between the macros and the notch edges. Its first detailed route stood at

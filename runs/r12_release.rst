@@ -6,9 +6,12 @@ commit 4d2cc92, with ``build/`` linked to an empty folder under
 ``/var/cache``: ORFS synthesis, our stages to the final database, the views,
 ``signoff run --record -j 8``, the own scripts and the hand-off with its
 checks, as one make invocation that ran to its end in 2 h 35 min with exit
-status 0. Synthesis, placement and every stage up to ``12_eco_last`` gave the
-same figures as run 11 (the placed database is byte for byte the same), since
-their inputs did not change and the thread counts were the same.
+status 0. On this machine, at the same thread counts and with unchanged
+inputs, synthesis, placement and every stage up to ``12_eco_last`` gave the
+same figures as run 11 (the placed database is byte for byte the same). That
+was seen here only. A rebuild on another machine may differ from the rounds
+on extracted parasitics on, and is held to the record check's tolerance (the
+main figures within 2% of ``runs/signoff.csv``), not to equal figures.
 
 What changed against run 11 and why:
 

@@ -1,5 +1,6 @@
 # Worst port paths and clock insertion of keelung_bpu at one corner, from the block or from its timing model
-# HANDOFF (folder), CORNER (slow, typical, fast), SIDE (block or model), RESULT (file); MODEL overrides the model.
+# HANDOFF (folder), CORNER (slow, typical, fast), SIDE (block or model), RESULT (file); MODEL and EARLY override
+# the late and the early model.
 
 set handoff $::env(HANDOFF)
 set corner $::env(CORNER)
@@ -46,8 +47,11 @@ if {$side eq "block"} {
     link_design $design
     read_spef $handoff/${design}_$corner.spef
 } else {
+    # The late model times setup and the early one hold, as the integration notes tell the parent to read them
     set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$handoff/${design}_func_$corner.lib"}]
-    read_liberty $model
+    set early [expr {[info exists ::env(EARLY)] ? $::env(EARLY) : "$handoff/${design}_func_${corner}_early.lib"}]
+    read_liberty -max $model
+    read_liberty -min $early
     set wrapper [file join [file dirname $::env(RESULT)] ${design}_check_$corner.v]
     set file [open $wrapper w]
     puts $file "module ${design}_check ([join [lmap {all direction range name} $declarations { set name }] {, }]);"

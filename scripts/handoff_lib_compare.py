@@ -1,16 +1,16 @@
-"""Timing model of keelung_bpu against the block's own timing at one corner, from handoff_lib_check.tcl results.
+"""Timing models of keelung_bpu against the block's own timing at one corner, from handoff_lib_check.tcl results.
 
     python3 scripts/handoff_lib_compare.py CORNER BLOCK.txt MODEL.txt MODEL.lib
+
+MODEL.txt is timed with the late model for setup and the early model for hold; MODEL.lib is the late model,
+whose clock tree path arcs are compared.
 """
 
 import re
 import sys
 
-# Tolerances (ps). The model has one clock-to-output arc per output, from the latest path, so the earliest
-# output change lies below it and output hold reads optimistic by up to OUTPUT_HOLD.
+# Tolerance (ps) for every port group, clock and check. Hold on outputs comes from the early model.
 TOLERANCE = 2.0
-OUTPUT_HOLD = 20.0
-OUTPUT_GROUPS = {"cache_out", "execute_out", "retire_out", "decode_out", "ring_out", "tap_out", "scan_out"}
 
 
 def read_results(path):
@@ -60,10 +60,7 @@ def main(arguments):
                 failures += 1
                 continue
             difference = float(model) - float(block)
-            if check == "hold" and group in OUTPUT_GROUPS:
-                good = -TOLERANCE <= difference <= OUTPUT_HOLD
-            else:
-                good = abs(difference) <= TOLERANCE
+            good = abs(difference) <= TOLERANCE
             failures += not good
             print(f"handoff_lib_compare: {corner}: {group:13s} {check:6s} {float(block):9.1f} {float(model):9.1f} "
                   f"{difference:11.1f}{'' if good else '  FAIL'}")
@@ -82,8 +79,7 @@ def main(arguments):
         print(f"handoff_lib_compare: {corner}: {failures} differences over tolerance")
         print(f"handoff_lib_compare: {corner}: FAIL")
         return 1
-    print(f"handoff_lib_compare: {corner}: model within {TOLERANCE:.0f} ps of the block, output hold within "
-          f"{OUTPUT_HOLD:.0f} ps above it")
+    print(f"handoff_lib_compare: {corner}: models within {TOLERANCE:.0f} ps of the block")
     print(f"handoff_lib_compare: {corner}: PASS")
     return 0
 

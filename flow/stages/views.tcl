@@ -225,6 +225,57 @@ switch $view {
         set model $views/$library.lib
         write_timing_model -library_name $library -cell_name $design $model
 
+        # Earliest and latest clock to output
+        # write_timing_model keeps only the latest path to each output, which reads hold at the parent too
+        # high. Both ends are timed here at every load of the model's tables, without derates as the model
+        # has none, and scripts/early_model.py writes the early model from them.
+        set file [open $model]
+        set text [read $file]
+        close $file
+        if {![regexp {cell_rise\(template_1\) \{\s*index_1\("([^"]+)"\)} $text -> loads]} {
+            error "the $corner model has no clock-to-output table"
+        }
+        unset_timing_derate
+        set edges {}
+        foreach clock [all_clocks] {
+            dict set edges [get_property $clock name] ^ [sta::time_sta_ui [$clock time rise]]
+            dict set edges [get_property $clock name] v [sta::time_sta_ui [$clock time fall]]
+        }
+        set outputs [all_outputs]
+        set file [open $views/${library}_arrivals.tsv w]
+        puts $file "port\tclock\tedge\ttransition\tpath\tload\tdelay\tslew"
+        foreach load [lmap value [split $loads ,] { string trim $value }] {
+            set_load $load $outputs
+            find_timing_paths -path_delay min_max -group_path_count 1
+            foreach port $outputs {
+                set name [get_full_name $port]
+                set pin [sta::find_pin $name]
+                set vertex [lindex [$pin vertices] 0]
+                set ends {}
+                foreach transition {rise fall} {
+                    foreach delay {min max} {
+                        set paths [$vertex path_iterator $transition $delay]
+                        while {[$paths has_next]} {
+                            set path [$paths next]
+                            lassign [$path tag] index scene end clock edge
+                            if {![dict exists $edges $clock $edge]} continue
+                            set key [list $clock $edge $transition $delay]
+                            set arrival [expr {[sta::time_sta_ui [$path arrival]] - [dict get $edges $clock $edge]}]
+                            if {![dict exists $ends $key] || ($delay eq "min") == ($arrival < [dict get $ends $key])} {
+                                dict set ends $key $arrival
+                            }
+                        }
+                        $paths finish
+                    }
+                }
+                dict for {key arrival} $ends {
+                    set slew [get_property $pin slew_[lindex $key 3]_[lindex $key 2]]
+                    puts $file [join [list $name {*}$key $load $arrival $slew] "\t"]
+                }
+            }
+        }
+        close $file
+
         puts "views: $corner $mode model [file tail $model], parasitics [file tail $spef]"
     }
 
@@ -235,7 +286,8 @@ switch $view {
         read_lef $views/$design.lef
         define_corners {*}$corners
         foreach corner $corners {
-            read_liberty -corner $corner $views/${design}_func_$corner.lib
+            read_liberty -corner $corner -max $views/${design}_func_$corner.lib
+            read_liberty -corner $corner -min $views/${design}_func_${corner}_early.lib
         }
 
         # Pins
@@ -347,12 +399,18 @@ switch $view {
         set_load 10 [get_ports ic_ptr_valid]
         foreach corner $corners {
             dict set delay $corner [expr {$period - [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]}]
+            dict set early $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+            if {[dict get $early $corner] >= [dict get $delay $corner]} {
+                error "the $corner early model is not earlier than the late one on ic_ptr_valid"
+            }
         }
         puts [format "views: %d pins in the abstract and all three models, on M8 and M9 %d and %d VDD, %d and %d VSS shapes" \
             [llength [$master getMTerms]] [dict get $supply VDD M8] [dict get $supply VDD M9] [dict get $supply VSS M8] [dict get $supply VSS M9]]
         puts "views: pins by side [join [lmap {side count} $counts { string cat "$side $count" }] {, }]"
         puts [format "views: clock to ic_ptr_valid at 10 fF %.1f ps slow, %.1f ps typical, %.1f ps fast" \
             [dict get $delay slow] [dict get $delay typical] [dict get $delay fast]]
+        puts [format "views: earliest clock to ic_ptr_valid at 10 fF %.1f ps slow, %.1f ps typical, %.1f ps fast" \
+            [dict get $early slow] [dict get $early typical] [dict get $early fast]]
         if {!([dict get $delay fast] < [dict get $delay typical] && [dict get $delay typical] < [dict get $delay slow])} {
             error "the models are not ordered fast, typical, slow"
         }

@@ -97,8 +97,8 @@ it and to the kind of path it sits on.
 | `clk` and `ring_clk` crossing | 1 | 0 | 3 | 4 | 0 | 3 | 3 | 0 | 2 | 2 | 0 | 2 | 0 | 2 |
 | total | 1,330 | 1,536 | 8 | 2,874 | 1,491 | 766 | 2,257 | 1,465 | 723 | 2,188 | 1,465 | 723 | 31 | 2,219 |
 
-Run 12 repeats run 11 up to its last round on extracted parasitics; the
-hold-only round after the clock split added 31 buffers.
+On this machine run 12 repeated run 11 up to its last round on extracted
+parasitics; the hold-only round after the clock split added 31 buffers.
 Run 11 repairs hold as run 10 does; its three rounds on extracted parasitics
 added 723 buffers (run 10: 766).
 Run 9 repaired hold on placement estimates, which price the clock leaves at
@@ -152,8 +152,8 @@ with 30 checks passed (the record check compared the figures with
   ps but not at its aim of 30 (plan, Clocks).
 
 `make handoff` writes the integrator's folder (`build/flow/handoff`): GDS,
-abstract with the L on an OVERLAP layer, func-mode Liberty at SS, TT and FF,
-netlist, SPEF per corner, SDC by mode, bump and power map, and the test
+abstract with the L on an OVERLAP layer, func-mode Liberty at SS, TT and FF
+(a late model for setup and an early one for hold at each corner), netlist, SPEF per corner, SDC by mode, bump and power map, and the test
 description of the chains, the TAP and BIST, each listed with its writer and
 sha256 in `keelung_bpu_manifest.tsv`. `doc/integration.rst` and
 `doc/test.rst` describe it. `make signoff` rebuilds the release from a clean
@@ -205,7 +205,7 @@ and Python from Debian where missing.
 | `make function` | lock, design, bench and mutants through `signoff` |
 | `make flow-place` | ORFS synthesis, then our floorplan, macro, pin, grid, scan-swap and placement stages |
 | `make flow-cts flow-stitch flow-repair flow-route flow-eco flow-clock flow-final` | clock trees, scan chains, repair, routing with repair on the global route, repair on extracted parasitics and routing again, clock leaf split and hold round on the routed block, final database and GDS |
-| `make flow-views` | hand-off views: abstract, Liberty (SS, TT, FF) and SPEF per corner, SDC by mode, netlist, GDS |
+| `make flow-views` | hand-off views: abstract, late and early Liberty (SS, TT, FF) and SPEF per corner, SDC by mode, netlist, GDS |
 | `make handoff` | the integrator's folder with its manifest (`doc/integration.rst`) |
 | `make handoff-place handoff-test handoff-lib-check` | the integrator's checks on that folder: placement around a tag-array stand-in, scan and BIST from the folder alone, models against the block; each `-bad` target must fail |
 | `make signoff` | everything to GDS and views, then `signoff run --record`, the floorplan and scan checks, `make checks`, `make checks-bad`, the hand-off and its checks (outside CI) |
