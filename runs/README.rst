@@ -138,3 +138,13 @@ this file.
      - 0 router markers; DRC, routing and LVS pass
      - 5,461
      - 34,597
+   * - ``r12_handoff_1_1_1``
+     - 8cef91c on run 12's database
+     - hand-off again with early timing models (release 1.1.1); views, hand-off folder and the integrator's checks only
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12

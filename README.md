@@ -151,6 +151,15 @@ with 30 checks passed (the record check compared the figures with
   ps ahead of the flops at SS, inside the plan's corrected range of 10 to 65
   ps but not at its aim of 30 (plan, Clocks).
 
+Release 1.1.1 is commit 8cef91c on release 1.1's database (run r12) and its
+sign-off run: the design, its flow and its sign-off record are unchanged. Its
+hand-off adds an early timing model per corner for hold at the parent, and
+its notes (`doc/integration.rst`, `doc/test.rst`, `doc/verification.rst`)
+give run r12's figures. `make handoff` and the integrator's checks passed on
+it, with output hold from the early models within 1.1 ps of the block at SS,
+TT and FF, where the late model alone read up to 17.4 ps high at SS
+(`runs/r12_handoff_1_1_1.rst`).
+
 `make handoff` writes the integrator's folder (`build/flow/handoff`): GDS,
 abstract with the L on an OVERLAP layer, func-mode Liberty at SS, TT and FF
 (a late model for setup and an early one for hold at each corner), netlist, SPEF per corner, SDC by mode, bump and power map, and the test
@@ -188,7 +197,9 @@ Outside CI, the release build (run r12), all in one `make signoff`:
   the tag-array stand-in (108 cache pins face it), scan shift and BIST from
   the folder alone with a planted stuck bit reported on `u_gct1`, and the
   timing models within 2 ps of the block at SS, TT and FF (output hold within
-  20 ps above it); each `-bad` target failed as planted.
+  20 ps above it); each `-bad` target failed as planted. Release 1.1.1 ran
+  the hand-off again on the same database with early models, and output hold
+  then came within 2 ps as well (`runs/r12_handoff_1_1_1.rst`).
 - After the run, on its database: `signoff run --release -j 8` (SIGNOFF
   PASS), `make hold-classes` and `make clock-slew`.
 
