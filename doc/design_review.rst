@@ -148,3 +148,141 @@ Second review
      - high
      - Exactly one in-order commit per allocated entry, branch or not.
      - ``queue``, and the commit check of every run
+
+Review of the frozen-table change
+---------------------------------
+
+The frozen-table mode of release 1.2 (chooser code 3) was reviewed by a
+reviewer who had no part in it, working from the requirements, the changed
+chapters and the reference model with the change. F8 and F9 concern
+release 1.1 behaviour that the review met on the way. They were found and
+not fixed, since the RTL gives a defined outcome, and the chapters now state
+it. The cases named ``freeze_*`` are the model's cases for code 3, which the
+ECO's bench run ``+test=freeze`` compares exactly, after its own timed part.
+On release 1.1's RTL all three fail soon after the switch into code 3
+(blocks 413, 53 and 207), as they must; with the ECO's RTL patch they pass
+(*Keelung-BPU verification*, section Frozen tables).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A one-block loop A to A in code 3, A taken in cycles 0 and 1. The
+       second instance is at F1 while the first is before its F3, so the
+       compare with in-flight blocks forwards the first instance's new
+       history. The chapter only ruled out the row buffer, so an RTL that
+       gates only the buffer fill still predicts from ``L[fold(h')]``.
+     - medium
+     - In code 3 both bypass sources are off, the compare with blocks
+       between F1 and F3 and the row buffer, and F1 reads the macro. The
+       plan's "Local history" and "Bad way" carry the code-3 exception.
+     - bench run ``+test=freeze``: the loop back to back and spaced out
+       must give one outcome (the bench cannot see whether the two counters
+       really differ)
+   * - F2
+     - Ring bit 4 defined idle so that it could read 1 while the core is
+       held, which would load a mode during BIST. A request during the
+       129-cycle clear pass had no stated outcome.
+     - medium
+     - None needed in the RTL. The core's idle register is cleared by the
+       core's ``rst`` (reset, clear pass, BIST), so no mode is loaded while
+       the core is held, and a waiting request loads at the second edge
+       after ``hold`` falls, before the first flush acts. Bit 4 and "Mode
+       transfer" now say so. The frozen mode keeps its contents either way,
+       since BIST and the clear pass write as before.
+     - bench run ``+test=freeze``: code 3 written during BIST and during the
+       clear pass loads after the hold, with nothing predicted
+   * - F3
+     - For 1 to 3, 3 to 1, 2 to 3 and 3 to 2, blocks taken in the load cycle
+       and the cycle before were said to use the tournament chooser "as both
+       codes use it", which is false.
+     - low
+     - They are looked up, written and committed under the new code,
+       because the chooser and every write take the core's mode register at
+       their stage. Only their successors follow the old bit 0.
+     - open: the bench sees no load cycle, so no run checks it
+   * - F4
+     - No case ran code 3. The model changes mode only after a commit
+       (switch) or with a non-refetch flush (move).
+     - medium
+     - ``freeze_mix`` (mix frozen at commit 400 with a lag of 8, moved out
+       to code 0 at 800), ``freeze_move`` (frozen from commit 50, a line
+       moved at 60 and a way emptied at 90, moved out at 130),
+       ``freeze_global`` (frozen from commit 200 with a lag of 5). A case
+       changes the mode only with fetch held and the queue empty, and leaves
+       code 3 only with a flush. Leaving code 3 without a flush, and a load
+       between a refetch flush and the next commit, cannot be put in a case,
+       so no row of "Requests that meet a transfer" is compared against the
+       model.
+     - ``freeze_mix``, ``freeze_move``, ``freeze_global``; of that table's
+       rows, bench run ``+test=freeze`` covers a transfer with commits
+       pending, and the rest stay open
+   * - F5
+     - A pointer stalled on the port while the row buffer holds a write to
+       its local-history row: whether it keeps the write, and the transfer,
+       waiting was not stated.
+     - low
+     - Stated from the RTL. The stalled pointer requests its row every
+       cycle, but while ``ic_stall`` is high the read gives way to the
+       write, so the buffer drains and the mode loads with the pointer on
+       the port.
+     - the stall cases of ``random`` and ``conflicts`` (code 0); with a
+       transfer, open
+   * - F6
+     - The bad-way clear was said to follow the code at "the block's F3",
+       which names k, not the bad-way return.
+     - low
+     - The cause is the F3 of the bad-way return, the cycle after
+       ``ic_rsp_valid``, where that return allocates nothing. The plan's
+       "Bad way" gives that cycle.
+     - ``freeze_move`` (a bad way in code 3)
+   * - F7
+     - The interface did not say that a code-3 commit clears the refetch
+       cause, nor that the code at the commit decides, not the code at the
+       flush.
+     - low
+     - Both stated under "Retire port" and "Frozen tables".
+     - ``freeze_move`` (one refetch flush on each visit of the moved line)
+   * - F8
+     - A commit in the cycle after a taken mispredict at another slot seemed
+       to train before the re-read, which was said to come "while the
+       redirect waits for its way".
+     - low (release 1.1)
+     - No fault. The re-read comes two cycles after the resolution, and the
+       training stage takes its counters straight from the read. A retire
+       flush sent with that commit cancels the read, and the slot then
+       trains from the status array's counters (zero unless an earlier
+       re-read left others). The plan's "Resolution" now states both.
+     - ``random`` and ``conflicts`` reach the commit (mispredicts reported
+       after their entry committed) but check no counter value; open
+   * - F9
+     - A bad way whose block k has already committed, because the pointer
+       after k was stalled or missed, redirects into the rest of k, which
+       the plan did not cover.
+     - low (release 1.1)
+     - No fault. The pointer is cleared, no entry is marked, and the
+       redirect's block is off the committed path when k's exit was taken,
+       so the core discards it with a refetch flush. The plan's "Bad way"
+       now states it.
+     - ``move`` and ``freeze_move`` (in drained operation every bad way meets
+       a committed k), ``random``
+   * - F10
+     - Worked without fault: entry to and exit from code 3 at an override,
+       an execute mispredict on either port, a retire flush with and
+       without refetch, a bad way; a counter or line-predictor write waiting
+       at the transfer; the pointer rewrite after a refetch flush in both
+       directions; the status array, counter re-read and exit dropped in
+       code 3; repeated bad ways in code 3; BIST in code 3 and ``111``; core
+       and ring resets while frozen; the first commit after leaving.
+     - none
+     - none needed
+     - ``freeze_mix``: no table changes from commit 401 to 808 and the first
+       at 809, and 408 code-3 lookups over 134 distinct inputs with one
+       outcome each; ``freeze_move``: 14 refetch flushes against 2 for the
+       same program in code 0

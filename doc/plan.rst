@@ -193,7 +193,9 @@ counter ``G`` and chooser ``C``:
 
 * local prediction ``L[1]``, global prediction ``G[1]``;
 * the chooser picks global when ``C[1]`` is set; the ring can force local
-  (mode 1) or global (mode 2) for every slot;
+  (mode 1) or global (mode 2) for every slot, and mode 3 chooses as mode 0
+  with every table frozen (from release 1.2, see *Keelung-BPU test and
+  control*, "Frozen tables");
 * slot ``s`` is predicted taken when predecode bit ``s`` is set, ``s`` is at
   or after the entry slot, and the chosen prediction is taken.
 
@@ -265,7 +267,9 @@ block that is read while an older block with the same index is still between
 F1 and its write, or has its write held, takes that block's new history
 instead of the macro's (bypass), so a one-block loop sees every instance. An
 execute redirect writes the mispredicted block's history back as
-``{E.local[14:0], b}``. Other wrong-path histories are not repaired.
+``{E.local[14:0], b}``. Other wrong-path histories are not repaired. In
+chooser mode 3 neither write is made and neither bypass applies, so F1 always
+reads the macro (see *Keelung-BPU test and control*, "Frozen tables").
 
 Branch-info queue
 -----------------
@@ -327,9 +331,16 @@ A mispredict sets E's status (mispredicted, actual exit ``(t, s)``), moves the
 tail to E + 1, drops every block in flight, repairs global and local history,
 raises ``ex_mispredict_valid``, and redirects fetch to ``T`` with entry slot
 ``T[4:2]``. When the actual exit is taken at a slot other than the predicted
-exit, the three counter groups of E are read again while the redirect waits
-for its way (from indices rebuilt from E's payload), and slot ``s``'s counters
-are kept in the status array for commit.
+exit, the three counter groups of E are read again from indices rebuilt from
+E's payload, and slot ``s``'s counters are kept in the status array for
+commit. The read is made two cycles after the resolution arrives, in the
+cycle in which the redirect mux takes the redirect, when no lookup needs the
+counter macros. A commit of E as early as the cycle after the resolution
+still trains with these counters, because the training stage takes them
+straight from the read when they arrive in its cycle. A retire flush sent in
+the cycle after the resolution cancels the read. If E commits in that same
+cycle, the training of slot ``s`` starts from the counters in E's status,
+which are zero unless an earlier re-read of E left others there.
 
 A not-taken mispredict at ``ps`` ends E at that slot. The redirect fetches the
 rest of the same block as a new block with entry slot ``ps + 1``, which gets
@@ -371,11 +382,17 @@ in the block address that the core receives, and the core's refetch flush
 then rewrites ``last``'s pointer without hysteresis, from the flush target's
 block and the way that the cache returned for it.
 
+In chooser mode 3 a commit makes none of these writes, and ``last`` still
+becomes E. The other writes that the mode stops are listed under "Frozen
+tables" in *Keelung-BPU test and control*.
+
 Bad way
 -------
 
 A return with ``ic_rsp_badway`` answers a predicted pointer to block j that
-followed block k. The predictor:
+followed block k. The pointer had a way, so j's record passes F1 and F2 like
+any block and reaches F3 in the cycle after the return, where it allocates
+nothing. At that F3 the predictor:
 
 #. clears the valid bit of k's line-predictor pointer (k is the last
    allocated entry; a bad way that meets a redirect is dropped with the
@@ -390,6 +407,17 @@ followed block k. The predictor:
 Decode has already been told that k ends at ``ps``, and the redirect delivers
 the rest of k as a new block. If k's branch at ``ps`` is in fact taken, its
 resolution is now a mispredict and fetch is redirected to the target.
+
+Block k may have committed before j returns, for instance when the cache
+stalled j's pointer or missed on j for longer than k took to retire. Steps
+1, 3 and 4 are still made, but no entry is marked, since k's entry has been
+freed. When k's exit was predicted taken, that exit has retired, so the
+redirect's block is off the committed path. It is looked up and allocated as
+usual, and the core discards it with a retire flush with the refetch cause,
+as for any block that does not follow the last committed block. The next
+commit then rewrites k's pointer.
+
+In chooser mode 3 step 1 is left out, and the other steps are made.
 
 Reset and ready
 ---------------
@@ -898,3 +926,44 @@ the port budgets count from the register nearest the mean clock arrival.
 Signals route on M2 to M7 and clock nets on M4 to M7; M8 and M9 carry only
 the power mesh. Global routing keeps half of M2's tracks and a third of M3's
 for pin access (run ``r05_leaf_scan_route``).
+
+Table-freeze ECO
+----------------
+
+Release 1.2 adds the frozen-table mode (chooser code 3, *Keelung-BPU test and
+control*, section Frozen tables) as an ECO on release 1.1's routed database.
+The RTL, bench and model of release 1.1 stay as they are, so that ``make
+signoff`` still rebuilds that database. The change lives in four patches under
+``eco/`` (model and cases, RTL, bench, and the bench's run list), and ``make
+eco-src`` applies them to a copy under ``build/eco/src``. The RTL patch
+decodes ``mode[2:1] == 3`` once at the mode register and stops the functional
+write causes where they are made: the commit's training stage (counters,
+pointers, hysteresis and the refetch rewrite), the bad-way clear, the local
+history's entry into its row buffer (speculative write and repair), and the
+F1 compare with blocks in flight. It adds no register, so the clock tree and
+the scan chains stay as they are.
+
+No tool computes a functional patch, so ``scripts/eco_diff.py`` finds one.
+Both netlists come from the same synthesis, which maps without ABC, and most
+logic comes out with the same structure. The script names every net by a hash
+of its cone back to registers, macros, ports and constants (buffers, drive
+strength, threshold voltage and the order of interchangeable pins aside), and
+by its values under 16,384 random patterns of those leaves. A register,
+macro or port pin changes when its hash differs and its values differ, or
+when ABC's ``cec`` cannot prove the two cones equal. Each changed pin is then
+traced back through both cones together: a frozen cell in the same place and
+of the same kind is kept and gets only the inputs that differ (a rewire),
+unless one of its loads must keep the old function, and other logic is copied
+from the patched netlist. The script applies the edits to the frozen netlist
+in memory and stops unless every register, macro and port pin then matches
+the patched netlist, by values and, for functions that the patterns rarely
+set or clear, by ``cec``.
+
+``flow/stages/eco_freeze.tcl`` applies the edits to the final database by
+name, removes the cells that drove only logic that the patch replaced,
+places each new cell at the middle of the cells that it joins, and
+legalizes with every other cell locked, so no start cell moves. The changed
+nets, and the nets of the cells within 2 um of a changed cell, lose their
+wires and are routed again among the others. ``signoff/keelung_bpu_freeze.toml``
+signs the result off with the same limits and a ``[frozen]`` table against
+release 1.1's final database.

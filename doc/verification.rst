@@ -106,6 +106,38 @@ Runs
        first-cycle accesses, R8
    * - ``+test=reset_sweep``
      - resets in each cycle of a mode transfer, a BIST start and a BIST done
+   * - ``+test=freeze +cases=DIR``
+     - release 1.2's ECO only (see below): code 3 entered with writes
+       pending, frozen traffic, BIST and resets in code 3, the three frozen
+       model cases
+
+Frozen tables (release 1.2)
+---------------------------
+
+The frozen-table mode is an ECO, so its bench is a patch (``eco/tb.patch``)
+that ``make eco-src`` applies to a copy with the model's and the RTL's patches.
+The ECO's configuration keeps the bench to its twelve runs: it drops
+``+test=random +seed=2`` and adds ``+test=freeze +cases=DIR``, which reads the
+copy's cases. That run starts from power-up, trains in code 0 on ``random1``
+with a one-block loop whose local history a bypass would change, and writes
+code 3 (``110``) through the ring with commits held, so that the transfer must
+wait while entries are allocated (ring bit 3 high, bit 4 low). Frozen traffic
+with line moves, bad ways, refetch flushes and the loop back to back and
+spaced out must give one outcome per input (block, way, entry slot,
+predecode and global history, which the bench computes from the plan's
+repair rules), an untrained ring must never be predicted, and the first
+lookups after leaving code 3 must still give the frozen outcomes before
+training moves them. BIST in code 3, and code 3 written during BIST and
+during the clear pass, must leave the core in code 3 with nothing predicted.
+Last, after a fresh power-up each, the run compares the model's three
+frozen cases (``freeze_mix``, ``freeze_move`` and ``freeze_global``) exactly,
+as the drained runs do.
+
+The bench sees only ports and the ring, so it does not see a table write that
+never changes a later prediction, the exact load cycle, or whether the
+training really left the loop's two local counters different (if they were
+equal, the bypass check would test nothing). On release 1.1's RTL the run
+fails at the first frozen lookup that a write has changed.
 
 Results
 -------

@@ -1,5 +1,5 @@
 # Sign-off configuration of keelung_bpu, one flat level
-include = ["signoff/keelung_bpu.limits.toml", "signoff/keelung_bpu_bumps.toml"]
+include = ["signoff/keelung_bpu.limits.toml", "signoff/keelung_bpu_bumps.toml", "signoff/keelung_bpu_checks.toml"]
 design = "design.json"
 patience = 4
 
@@ -12,84 +12,3 @@ synth = "$flow/orfs/results/asap7/keelung_bpu/base/1_2_yosys.v"
 odb = "$flow/db/final.odb"
 gds = "$flow/db/final.gds"
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/keelung_bpu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/keelung_bpu_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["flow/sdc/keelung_bpu_bist.sdc"]
-
-# Register-file macros, with our own model: the kit's has the wrong ports
-# The view has the kit's timing (typical only) without internal and leakage
-# power, since the limits count each macro at 1.5 mW (make views).
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
-
-# Bumps: the power grid stage writes their feed points on M9, and the committed copy must match the build
-[[rebuilt]]
-committed = "signoff/keelung_bpu_bumps.toml"
-built = "$flow/keelung_bpu_bumps.toml"
-
-# Activity of the sustained workload over its trained window
-[power]
-workload = "test=workload"
-from_ns = "trained_from_ns"
-to_ns = "trained_to_ns"
-
-# Scan ports and the clock gates' test enable come alive only after stitching
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped and chains stitched after synthesis; the RTL ties scan_out low"
-
-# Ports that the logic does not read
-[[allow]]
-what = "unread_input"
-names = ["ex0_target[0]", "ex0_target[1]", "ex1_target[0]", "ex1_target[1]", "rt_flush_target[0]", "rt_flush_target[1]"]
-reason = "instructions are four bytes, so the two low address bits are always zero"
-
-[[allow]]
-what = "unread_input"
-names = ["rt_commit_tag"]
-reason = "the predictor always commits its oldest entry; the tag is the core's protocol field (interface, Retire port)"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain changes clock; they are transparent while their launching clock is low and only matter in shift"
-
-# Clock-domain crossings (test and control chapter, Crossings)
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_idle_q", "u_bist.acknowledge", "u_bist.done", "u_bist.hold", "u_mode_port.acknowledge", "u_ring.mode_request", "u_tap.bist_request"]
-reason = "level request, acknowledge and status bits, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bist.fail"]
-reason = "held from before done rises; each side loads it on its synchronized done"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.mode"]
-reason = "held during the handshake; the core loads it on its synchronized request"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func", "bist"]
-reason = "asynchronous resets, each released through its own reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "IEEE 1149.1 TRST is an asynchronous reset of the TAP flops; it is released while TMS holds Test-Logic-Reset, so no TAP flop changes state at release"
