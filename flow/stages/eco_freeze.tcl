@@ -186,30 +186,33 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $kept { $inst setPlacementStatus PLACED }
 
-# Repair on the ECO's cells and the nets among them only: every other cell and net is dont_touch (a net that also
-# joins a start cell too, since a buffer there would split the start cell's net), and the nets are timed on
-# placement estimates. The synthesized logic that the patch copies has no buffering of its own, so a select
-# that fans out to the 128 row-buffer bits came out 317 ps late with no repair (second trial).
-set eco_insts [concat $new_insts [dict values $edited_insts]]
-foreach inst [$block getInsts] {
-    if {$inst ni $eco_insts} { $inst setDoNotTouch 1 }
-}
+# Repair on the changed nets only: the cells on them may be sized and the nets buffered, and every other cell
+# and net is dont_touch. Scan flops and clock gates cannot be sized (dont_use), so a flop on a changed net only
+# takes a buffer before its pin. The start's nets keep their extracted parasitics and the new ones have none
+# (EST-0027): placement estimates for every net showed paths of the start 48 ps late that met on their
+# extracted wires (fifth trial). The synthesized logic that the patch copies has no buffering of its own, so
+# with no repair the row buffer's bits came out 317 ps late (second trial). The setup margin of 50 ps stands
+# for the wires that the new nets do not have yet. Cells keep their footprint, since a start cell that grew in
+# place overlapped its neighbour and failed the placement check after routing (sixth trial).
 set eco_names {}
-foreach inst $eco_insts { dict set eco_names [$inst getName] 1 }
-foreach net [$block getNets] {
-    set free [expr {[dict exists $changed_nets [$net getName]] && [llength [$net getBTerms]] == 0}]
-    foreach iterm [$net getITerms] {
-        if {!$free} break
-        if {![dict exists $eco_names [[$iterm getInst] getName]]} { set free 0 }
-    }
-    if {!$free} { $net setDoNotTouch 1 }
+dict for {name net} $changed_nets {
+    if {[catch {$net getITerms} iterms]} continue
+    foreach iterm $iterms { dict set eco_names [[$iterm getInst] getName] 1 }
 }
-estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![dict exists $eco_names [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {![dict exists $changed_nets [$net getName]] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+    }
+}
 report_corners eco_freeze "edited"
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -match_cell_footprint
+repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -match_cell_footprint
+repair_timing -hold -hold_margin 5 -match_cell_footprint
 report_corners eco_freeze "repaired"
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
@@ -231,6 +234,10 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental
+if {$::env(ECO_ROUTE) eq "none"} {
+    puts "eco_freeze: stopped before routing (ECO_ROUTE=none)"
+    exit
+}
 
 # The changed nets lose their wires, and so do the nets of every cell within 2 um of a cell whose pins changed:
 # with the changed nets alone, the router found no access to a reconnected register pin among its neighbours'
