@@ -176,6 +176,8 @@ foreach inst $new_insts {
     if {$place ne ""} { $inst setLocation {*}$place }
 }
 
+# ECO_ROUTE: all (default), changed, or none to stop before routing
+set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
 global_route -start_incremental
 set kept {}
 foreach inst [$block getInsts] {
@@ -234,7 +236,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental
-if {$::env(ECO_ROUTE) eq "none"} {
+if {$route eq "none"} {
     puts "eco_freeze: stopped before routing (ECO_ROUTE=none)"
     exit
 }
@@ -287,7 +289,7 @@ dict for {name inst} $touched {
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {$::env(ECO_ROUTE) eq "changed" && ![dict exists $changed_nets [$net getName]] && ![dict exists $neighbours [$net getName]]} continue
+    if {$route eq "changed" && ![dict exists $changed_nets [$net getName]] && ![dict exists $neighbours [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rerouted

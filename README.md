@@ -160,6 +160,16 @@ it, with output hold from the early models within 1.1 ps of the block at SS,
 TT and FF, where the late model alone read up to 17.4 ps high at SS
 (`runs/r12_handoff_1_1_1.rst`).
 
+Release 1.2 (table-freeze mode, chooser code 3, as an ECO on release 1.1's
+routed database) is in progress and not signed off. Its specification and
+review are in `doc/`, its model, RTL, bench and run-list patches under
+`eco/`, and the ECO's configuration (`signoff/keelung_bpu_freeze.toml`) passes lock, design,
+bench, coverage and mutants in CI. The ECO stage on the routed database
+(`make eco-flow`, plan section Table-freeze ECO) has run on run r12's
+database outside a make build; it does not meet setup yet and has not been
+signed off (`runs/r13_eco_trials.rst`). `make signoff` runs the ECO and its
+sign-off after release 1.1's, and has not been run as a whole with them.
+
 `make handoff` writes the integrator's folder (`build/flow/handoff`): GDS,
 abstract with the L on an OVERLAP layer, func-mode Liberty at SS, TT and FF
 (a late model for setup and an early one for hold at each corner), netlist, SPEF per corner, SDC by mode, bump and power map, and the test
@@ -206,14 +216,17 @@ Outside CI, the release build (run r12), all in one `make signoff`:
 ## Using it
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5,
-KLayout, GNU make and Python 3. `.ci/run` checks for them and installs make
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang` and its ABC
+(`yosys-abc`, for the ECO's equivalence proofs), Verilator 5, KLayout, GNU
+make, patch and Python 3. `.ci/run` checks for them and installs make, patch
 and Python from Debian where missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks, flow to placement, early sign-off, floorplan check |
+| `make ci` | the test command: function checks of both configurations, flow to placement, early sign-off, floorplan check |
 | `make function` | lock, design, bench and mutants through `signoff` |
+| `make eco-src eco-function` | release 1.2's patched copy under `build/eco/src`, and lock, design, bench, coverage and mutants of the ECO's configuration |
+| `make eco-flow eco-signoff` | the ECO on the final database (patched synthesis, `scripts/eco_diff.py`, `flow/stages/eco_freeze.tcl`), then views, sign-off and own scripts of its block |
 | `make flow-place` | ORFS synthesis, then our floorplan, macro, pin, grid, scan-swap and placement stages |
 | `make flow-cts flow-stitch flow-repair flow-route flow-eco flow-clock flow-final` | clock trees, scan chains, repair, routing with repair on the global route, repair on extracted parasitics and routing again, clock leaf split and hold round on the routed block, final database and GDS |
 | `make flow-views` | hand-off views: abstract, late and early Liberty (SS, TT, FF) and SPEF per corner, SDC by mode, netlist, GDS |
@@ -233,6 +246,7 @@ changes.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `keelung_bpu` |
+| `eco/` | release 1.2's patches to the RTL, bench, model and run list |
 | `models/` | simulation models of the register-file macro and the clock gate |
 | `tb/` | the self-checking top-level bench |
 | `model/` | Python reference model and the generator of `tests/cases/` |
