@@ -26,8 +26,11 @@ set_propagated_clock [all_clocks]
 report_corners eco_freeze "before"
 
 set start_insts {}
+set start_masters {}
 foreach inst [$block getInsts] {
-    if {![string match FILLER* [[$inst getMaster] getName]]} { dict set start_insts [$inst getName] [$inst getLocation] }
+    if {[string match FILLER* [[$inst getMaster] getName]]} continue
+    dict set start_insts [$inst getName] [$inst getLocation]
+    dict set start_masters [$inst getName] [$inst getMaster]
 }
 
 # A net of the frozen synthesis, found in the layout by its name, else by its driver's output pin, and where
@@ -194,8 +197,7 @@ foreach inst $kept { $inst setPlacementStatus PLACED }
 # (EST-0027): placement estimates for every net showed paths of the start 48 ps late that met on their
 # extracted wires (fifth trial). The synthesized logic that the patch copies has no buffering of its own, so
 # with no repair the row buffer's bits came out 317 ps late (second trial). The setup margin of 50 ps stands
-# for the wires that the new nets do not have yet. Cells keep their footprint, since a start cell that grew in
-# place overlapped its neighbour and failed the placement check after routing (sixth trial).
+# for the wires that the new nets do not have yet.
 set eco_names {}
 dict for {name net} $changed_nets {
     if {[catch {$net getITerms} iterms]} continue
@@ -217,6 +219,21 @@ report_corners eco_freeze "repaired"
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# A start cell that the repair made wider goes back to its own master, since it cannot move: the footprint
+# rule still let four cells grow, and one of them then overlapped its neighbour (seventh trial).
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_masters $name]} continue
+    set master [dict get $start_masters $name]
+    if {[$inst getMaster] ne $master && [[$inst getMaster] getWidth] != [$master getWidth]} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+puts "eco_freeze: $restored start cells back to their own size"
+report_corners eco_freeze "restored"
 
 # The repair's own buffers and resized cells are legalized in turn.
 set kept {}
@@ -299,7 +316,9 @@ detailed_route -output_drc $reports/eco_freeze_drc.rpt -droute_end_iter 20 -verb
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
-check_placement
+write_db $::env(FLOW_DB)/eco_unchecked.odb
+check_placement -verbose
+file delete $::env(FLOW_DB)/eco_unchecked.odb
 
 set violations 0
 if {[file exists $reports/eco_freeze_drc.rpt]} {
