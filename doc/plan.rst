@@ -962,8 +962,15 @@ set or clear, by ``cec``.
 ``flow/stages/eco_freeze.tcl`` applies the edits to the final database by
 name, removes the cells that drove only logic that the patch replaced,
 places each new cell at the middle of the cells that it joins, and
-legalizes with every other cell locked, so no start cell moves. The changed
-nets, and the nets of the cells within 2 um of a changed cell, lose their
-wires and are routed again among the others. ``signoff/keelung_bpu_freeze.toml``
+legalizes with every other cell locked, so no start cell moves. It then
+repairs setup (with a 50 ps margin for the wires that the new nets do not
+have yet) and hold on the changed nets alone, every other cell and net being
+dont_touch, against the start's extracted wires. The copied logic comes from
+synthesis without any buffering, and one select of the 128 row-buffer bits
+was 317 ps late without this repair. A start cell that the repair widened
+goes back to its own size. Routing the changed nets alone among the others
+broke untouched port nets on this block (``DRT-0206``) in two trials, so every
+signal net is routed again from its guide, as in the flow's own rounds
+(``ECO_ROUTE=changed`` keeps the incremental route for later trials). ``signoff/keelung_bpu_freeze.toml``
 signs the result off with the same limits and a ``[frozen]`` table against
 release 1.1's final database.

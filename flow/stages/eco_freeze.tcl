@@ -193,11 +193,11 @@ foreach inst $kept { $inst setPlacementStatus PLACED }
 
 # Repair on the changed nets only: the cells on them may be sized and the nets buffered, and every other cell
 # and net is dont_touch. Scan flops and clock gates cannot be sized (dont_use), so a flop on a changed net only
-# takes a buffer before its pin. The start's nets keep their extracted parasitics and the new ones have none
-# (EST-0027): placement estimates for every net showed paths of the start 48 ps late that met on their
-# extracted wires (fifth trial). The synthesized logic that the patch copies has no buffering of its own, so
-# with no repair the row buffer's bits came out 317 ps late (second trial). The setup margin of 50 ps stands
-# for the wires that the new nets do not have yet.
+# takes a buffer before its pin. The start's nets keep their extracted parasitics, read again over the
+# placement estimates, so that only the new nets are estimated: estimates for every net showed paths of the
+# start 48 ps late that met on their extracted wires (fifth trial), and no parasitics for the new nets let
+# the routed block miss setup by 342 ps (the first make run). The synthesized logic that the patch copies has
+# no buffering of its own, so with no repair the row buffer's bits came out 317 ps late (second trial).
 set eco_names {}
 dict for {name net} $changed_nets {
     if {[catch {$net getITerms} iterms]} continue
@@ -211,6 +211,9 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_corners eco_freeze "edited"
 repair_design -slew_margin 10 -match_cell_footprint
 repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -match_cell_footprint
