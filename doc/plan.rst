@@ -963,9 +963,9 @@ set or clear, by ``cec``.
 name, removes the cells that drove only logic that the patch replaced,
 places each new cell at the middle of the cells that it joins, and
 legalizes with every other cell locked, so no start cell moves. It then
-repairs setup (with a 50 ps margin for the wires that the new nets do not
-have yet) and hold on the changed nets alone, every other cell and net being
-dont_touch, against the start's extracted wires. The copied logic comes from
+repairs setup (with a 50 ps margin) and hold on the changed nets alone, every
+other cell and net being dont_touch, with the start's nets on their extracted
+wires and the new nets on placement estimates. The copied logic comes from
 synthesis without any buffering, and one select of the 128 row-buffer bits
 was 317 ps late without this repair. A start cell that the repair widened
 goes back to its own size. Routing the changed nets alone among the others

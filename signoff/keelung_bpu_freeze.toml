@@ -22,3 +22,23 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 [[rebuilt]]
 committed = "signoff/keelung_bpu_freeze_removed.toml"
 built = "$flow/keelung_bpu_freeze_removed.toml"
+
+# Goals of the ECO, from the size of the logic difference (scripts/eco_diff.py on release 1.1's synthesis and
+# the patched one: 361 new cells, 122 cells that drove only replaced logic, 632 nets that the edits change):
+# the new cells and up to a tenth more for repair, exactly the replaced cells, no start cell moved, and the
+# changed nets with a tenth more
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 122
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 700

@@ -139,10 +139,10 @@ puts "eco_freeze: [llength $removed] cells removed that drove nothing any more"
 
 # The removed cells, for the ECO's sign-off configuration, which keeps a committed copy
 set file [open $::env(FLOW_BUILD)/keelung_bpu_freeze_removed.toml w]
-puts $file "# Written by flow/stages/eco_freeze.tcl: the release's cells that the ECO removes, and its fill"
+puts $file "# Written by flow/stages/eco_freeze.tcl: the release's cells that the ECO removes"
 puts $file {[frozen]}
-puts $file "except = \[\"FILLER*\", [join [lmap name [lsort $removed] { string cat \" [string map {\\ \\\\} $name] \" }] {, }]\]"
-puts $file "reason = \"fill is removed and placed again around the new cells; the other cells drove only logic that the patch replaces\""
+puts $file "except = \[[join [lmap name [lsort $removed] { string cat \" [string map {\\ \\\\} $name] \" }] {, }]\]"
+puts $file "reason = \"they drove only logic that the patch replaces\""
 close $file
 
 # New cells start at the middle of the cells that they join, and only they move while they are legalized.

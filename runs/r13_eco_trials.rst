@@ -1,0 +1,123 @@
+Run 13: table-freeze ECO on run 12's database (release 1.2, in progress)
+=========================================================================
+
+The frozen-table mode of release 1.2 is made as an ECO on release 1.1's final
+database (run r12). These trials ran ``flow/stages/eco_freeze.tcl`` by hand
+on that database, each with 12 or 14 threads and its own output folder, while
+the stage was being written. The last run went through ``make eco-flow`` in
+a clone whose ``build/`` is run r12's build folder (see the end).
+
+Logic difference
+----------------
+
+``scripts/eco_diff.py`` compared release 1.1's synthesis (31,723 cells) with
+the patched copy's (31,915 cells; one decode and four gates in the RTL, and
+the mapper's own choices everywhere else)::
+
+    eco_diff: 184 register and macro pins change function, 361 new cells, 161 frozen cells rewired,
+      23 pins reconnected; frozen 31723 cells, patched 31915; ABC proved 44 restructured pins equal and 0 different
+
+The 184 pins are the row buffer of the local history (its 128 data bits,
+addresses, fields, valid and macro bits, since the write enable into it
+changed), the line-predictor write registers of the back end (training and
+bad-way clear), the commit's busy bit and one address bit of the local
+counter table's read (the F1 bypass). Before the script kept frozen cells in
+place, it copied 803 cells for the same pins; matching cells without their
+drive strength, threshold voltage and pin order took that to 781, and tracing
+both cones together from each changed pin (rewire) to 361 new cells and 161
+rewired ones. The script checks its own edits: the frozen netlist with them
+equals the patched netlist at every register, macro and port pin, by 16,384
+random patterns and, for 44 rarely-toggling functions, by ABC's ``cec``.
+That check has not been seen to fail on a bad input yet.
+
+The patch is much larger than the RTL change, because synthesis restructures
+the logic around each gated enable differently in the two runs, and the
+script only reuses frozen logic of the same structure or, for often-toggling
+functions, the same values.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 56
+
+   * - trial
+     - patch
+     - route
+     - result
+   * - 1
+     - an own trial gate on the local history's valid (689 new cells)
+     - changed nets
+     - ``DRT-0206``: two untouched port nets (``ic_ptr_addr[7]``, ``[13]``)
+       lost their pins; 657 markers after four passes
+   * - 2
+     - the RTL patch, 803 new cells (no rewire)
+     - all nets
+     - stopped at pass 9 with 390 markers, not converging
+   * - 3
+     - 361 new cells, 161 rewired
+     - changed nets
+     - ``DRT-1231``: no access point to a reconnected row-buffer pin
+   * - 4
+     - the same
+     - changed and neighbouring nets
+     - ``DRT-0206`` on ``ic_ptr_addr[10]``, ``[12]``, ``[13]`` (also with
+       port nets kept out of the neighbours)
+   * - 5
+     - the same
+     - all nets
+     - 2 markers, 0 start cells moved; setup -317.3 ps at SS (no repair: a
+       select of the 128 row-buffer bits), hold +2.9 ps at FF
+   * - 6
+     - the same, repaired on placement estimates with start cells fixed
+     - all nets
+     - 2 markers; setup -129.9 ps, hold +4.0 ps
+   * - 7
+     - the same, repaired on the start's extracted wires, 50 ps margin
+     - all nets
+     - 5 markers; the placement check failed on one start cell that the
+       repair had grown in place
+
+Through make
+------------
+
+``make eco-flow FLOW_THREADS=14 FLOW_ROUTE_THREADS=14`` in a clone at
+ff4bfa8 whose ``build/`` is run r12's build folder: make rebuilt only the
+ECO (the release's stamps held), in 22 minutes. The stage log::
+
+    eco_freeze: before       slow setup     15.0 ps  tns        0.0 ps  hold     6.6 ps
+    eco_freeze: before       fast setup    194.2 ps  tns        0.0 ps  hold     3.6 ps
+    eco_freeze: 361 cells and 245 pins from the patch
+    eco_freeze: 122 cells removed that drove nothing any more
+    eco_freeze: edited       slow setup    -35.9 ps  tns     -209.8 ps  hold   -11.0 ps
+    eco_freeze: restored     slow setup     15.0 ps  tns        0.0 ps  hold     6.6 ps
+    eco_freeze: 2 start cells back to their own size
+    eco_freeze: 2 violations left by the router, 0 start cells moved
+    eco_freeze: after        slow setup   -341.9 ps  tns   -19082.4 ps  hold     7.9 ps
+    eco_freeze: after        fast setup    195.4 ps  tns        0.0 ps  hold     3.6 ps
+
+The "before" line equals run r12's sign-off (+15.0 ps at SS, +3.6 ps at FF).
+The repair saw the new nets without wires, and once routed the ECO missed
+setup by 341.9 ps at SS under the flow's constraints (hold met). The next
+commit estimates the new nets during the repair.
+
+``signoff run signoff/keelung_bpu_freeze.toml --only frozen,rebuilt -v`` on
+that database::
+
+    pass ports: 0 changes
+    pass pins: 0 changes
+    pass pin_order: 0 changes
+    pass outline: 0 changes
+    pass clock_tree: 0 changes
+    pass placement: 0 changes
+    fail listed: 1 frozen.except names that match no change: FILLER*
+    figures: cells_added=368 cells_removed=122 cells_resized=15 cells_moved=0 nets_rerouted=20537
+
+Every kept property holds. The fill needs no entry, so the removed list no
+longer names it. 20,537 nets were routed differently, against the 632 that
+the edits change, because every signal net was routed again.
+
+Not run on an ECO database: the rest of sign-off (slack, equivalence,
+gate-level simulation, DRC, LVS, IR and the others), the views, the own
+scripts and the hand-off. Release 1.2 is not signed off.
