@@ -148,3 +148,13 @@ this file.
      - as r12
      - as r12
      - as r12
+   * - ``r13_eco_trials``
+     - e210dcd to 832c57f on run 12's database
+     - release 1.2's table-freeze ECO: logic difference, seven trials of the ECO stage, two make runs; sign-off's frozen, slack and goals checks on the second
+     - -41.1 (sign-off, SS)
+     - -160.0 (flow view)
+     - +4.1 FF (sign-off)
+     - not reported (incremental global route)
+     - 2 router markers; DRC and LVS not run
+     - not measured
+     - 34,854 (34,597 + 379 - 122)

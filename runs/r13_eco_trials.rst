@@ -99,8 +99,24 @@ ECO (the release's stamps held), in 22 minutes. The stage log::
 
 The "before" line equals run r12's sign-off (+15.0 ps at SS, +3.6 ps at FF).
 The repair saw the new nets without wires, and once routed the ECO missed
-setup by 341.9 ps at SS under the flow's constraints (hold met). The next
-commit estimates the new nets during the repair.
+setup by 341.9 ps at SS under the flow's constraints (hold met).
+
+At 832c57f the repair estimates the new nets from their placement and keeps
+the start's nets on their extraction. The same make target, 23 minutes::
+
+    eco_freeze: edited       slow setup    -35.9 ps  tns     -209.8 ps  hold   -11.0 ps
+    eco_freeze: repaired     slow setup    -44.7 ps  tns     -165.6 ps  hold     6.6 ps
+    eco_freeze: 3 start cells back to their own size
+    eco_freeze: 2 violations left by the router, 0 start cells moved
+    eco_freeze: after        slow setup    -41.5 ps  tns     -160.0 ps  hold     6.6 ps
+    eco_freeze: after        fast setup    186.5 ps  tns        0.0 ps  hold     4.1 ps
+
+The worst endpoints are the line-predictor banks' read enables (``ren_in``,
+-41.5 ps on ``u_lp_bank1``, -17.9 to -23.5 ps on the other three) and
+``redirect_history[0]`` (-21.6 ps). The repair's view after it put three
+widened start cells back (the "restored" lines) is not to be trusted: a
+master swap drops the extraction of the nets on that cell, and that view
+read +15.0 ps where the routed block reads -41.5 ps.
 
 ``signoff run signoff/keelung_bpu_freeze.toml --only frozen,rebuilt -v`` on
 that database::
@@ -117,6 +133,44 @@ that database::
 Every kept property holds. The fill needs no entry, so the removed list no
 longer names it. 20,537 nets were routed differently, against the 632 that
 the edits change, because every signal net was routed again.
+
+On the database of the run at 832c57f, ``signoff run
+signoff/keelung_bpu_freeze.toml --only frozen,slack,goals -j 8 -v``
+(clone pulled to d15ffa4, so the removed-cell list without the fill)::
+
+    PASS  frozen       7 of 7 items passed
+    figures: cells_added=379 cells_removed=122 cells_resized=8 cells_moved=0 nets_rerouted=20028
+      setup_slack_func_SS_ns=-0.041068 setup_slack_func_TT_ns=0.12597 setup_slack_func_FF_ns=0.18735
+      hold_slack_func_FF_ns=0.004084 setup_slack_bist_SS_ns=-0.041068 hold_slack_ns=0.004084
+
+.. list-table:: Goals of the ECO against the run at 832c57f
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - figure
+     - goal
+     - measured
+     - verdict
+   * - cells_added
+     - at most 400
+     - 379
+     - pass
+   * - cells_removed
+     - at most 122
+     - 122
+     - pass
+   * - cells_moved
+     - 0
+     - 0
+     - pass
+   * - nets_rerouted
+     - at most 700
+     - 20,028
+     - fail, open in ``signoff/pending``
+
+Slack is open (setup -41.1 ps at SS, the same in bist; hold +4.1 ps at FF),
+and the goals check also errs in such a partial run on the two goals of the
+locked limits that need the bench and the layout checks.
 
 Not run on an ECO database: the rest of sign-off (slack, equivalence,
 gate-level simulation, DRC, LVS, IR and the others), the views, the own

@@ -164,13 +164,14 @@ Release 1.2 (table-freeze mode, chooser code 3, as an ECO on release 1.1's
 routed database) is in progress and not signed off. Its specification and
 review are in `doc/`, its model, RTL, bench and run-list patches under
 `eco/`, and the ECO's configuration (`signoff/keelung_bpu_freeze.toml`) passes lock, design,
-bench, coverage and mutants in CI. `make eco-flow` on run r12's database
-routes the ECO with 2 router markers and no start cell moved, and sign-off's
-frozen check finds ports, pins, pin order, outline, clock tree and placement
-unchanged (368 cells added, 122 removed), but the ECO misses setup by 341.9
-ps at SS in the flow's view, and every signal net was routed again (20,537
-rerouted against a goal of 700), so it is not signed off
-(`runs/r13_eco_trials.rst`, open rows in `signoff/pending`). `make signoff`
+bench, coverage and mutants in CI. `make eco-flow` at 832c57f on run r12's
+database routes the ECO with 2 router markers and no start cell moved.
+Sign-off's frozen check finds ports, pins, pin order, outline, clock tree and
+placement unchanged (379 cells added, 122 removed), but its slack check reads
+setup -41.1 ps at SS (hold +4.1 ps at FF), and every signal net was routed
+again (20,028 rerouted against a goal of 700), so it is not signed off
+(`runs/r13_eco_trials.rst`, open rows in `signoff/pending`). The rest of its
+sign-off, its views, own scripts and hand-off have not been run. `make signoff`
 runs the ECO and its sign-off after release 1.1's, and has not been run as a
 whole with them.
 
