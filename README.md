@@ -185,12 +185,15 @@ checkout.
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of 116f020 (the records of
-run r12 on top of 4d2cc92) with an empty HOME in 6 minutes.
+`make ci` (what CI runs) passed from a clean clone of df295fe with an empty
+HOME in 7 minutes.
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
   every mutant of the draw is caught (`doc/verification.rst`).
+- The same on release 1.2's patched copy (`make eco-function`,
+  `signoff/keelung_bpu_freeze.toml`): 17 bench items, 100% coverage, 30 of
+  30 and 20 of 20 mutants.
 - The flow through legal placement, which fails on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected
   supply; each of these was provoked once.
