@@ -59,22 +59,57 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_SYNTH) $(FLOW_DB)/final.odb scripts/eco_diff.py
 		| tee $(ECO_LOGS)/eco_diff.log
 	mv $@.new $@
 
-# The ECO on release 1.1's final database, then the final views of its block. The bump feed points and the
-# chain description do not change, so they come with it.
-$(ECO_STAMPS)/eco.sha: $(ECO_FLOW)/eco_patch.tcl FORCE
-	$(call stamp,$(FLOW_DB)/final.odb $(ECO_FLOW)/eco_patch.tcl flow/stages/eco_freeze.tcl $(BACK_STAGES))
+# The script's own check of its edits, seen to fail: the first register pin's reconnection left out must stop it
+.PHONY: eco-diff-bad
+eco-diff-bad: $(ECO_SYNTH) $(FLOW_DB)/final.odb
+	@mkdir -p $(ECO_FLOW)/bad
+	if ECO_DIFF_SPOIL=1 python3 scripts/eco_diff.py $(ORFS_RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_FLOW)/bad/eco_patch.tcl \
+		$(ECO_FLOW)/bad/eco_diff.json $(ECO_LIBERTY) > $(ECO_LOGS)/eco_diff_bad.log 2>&1; then \
+		echo "eco-diff-bad: the spoiled edits passed the check"; exit 1; fi
+	grep -E "SPOIL|differs from the patched one|not proved equal" $(ECO_LOGS)/eco_diff_bad.log
 
-$(ECO_DB)/eco.odb: $(ECO_STAMPS)/eco.sha
+# The ECO on release 1.1's final database in two phases, each database extracted in a session of its own
+# (flow/stages/eco_extract.tcl): the edits with their repair and route, then a second repair on the routed
+# block's extraction. The bump feed points and the chain description do not change, so they come with it.
+$(ECO_STAMPS)/eco.sha: $(ECO_FLOW)/eco_patch.tcl FORCE
+	$(call stamp,$(FLOW_DB)/final.odb $(ECO_FLOW)/eco_patch.tcl flow/stages/eco_freeze.tcl flow/stages/eco_extract.tcl \
+		$(BACK_STAGES))
+
+ECO_EXTRACT = $(ECO_RUN) -threads $(FLOW_THREADS) flow/stages/eco_extract.tcl
+
+$(ECO_FLOW)/eco_before.spef: $(ECO_STAMPS)/eco.sha
 	@mkdir -p $(ECO_DB) $(ECO_LOGS)
-	ECO_START=$(abspath $(FLOW_DB))/final.odb ECO_PATCH=$(abspath $(ECO_FLOW))/eco_patch.tcl $(ECO_RUN) -threads $(FLOW_ROUTE_THREADS) \
-		flow/stages/eco_freeze.tcl > $(ECO_LOGS)/eco.log 2>&1 || (grep -E "rror|eco_freeze:" $(ECO_LOGS)/eco.log | tail -20; rm -f $@; exit 1)
-	grep "^eco_freeze:" $(ECO_LOGS)/eco.log
+	ECO_EXTRACT_DB=$(abspath $(FLOW_DB))/final.odb ECO_EXTRACT_SPEF=$(abspath $@) ECO_EXTRACT_TAG=before $(ECO_EXTRACT) \
+		> $(ECO_LOGS)/eco_before.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_before.log; rm -f $@; exit 1)
+	grep "^eco_freeze:" $(ECO_LOGS)/eco_before.log
+
+$(ECO_DB)/eco_routed.odb: $(ECO_FLOW)/eco_before.spef
+	ECO_PHASE=edit ECO_START=$(abspath $(FLOW_DB))/final.odb ECO_PATCH=$(abspath $(ECO_FLOW))/eco_patch.tcl \
+		$(ECO_RUN) -threads $(FLOW_ROUTE_THREADS) flow/stages/eco_freeze.tcl > $(ECO_LOGS)/eco_edit.log 2>&1 \
+		|| (grep -E "rror|eco_freeze:" $(ECO_LOGS)/eco_edit.log | tail -20; rm -f $@; exit 1)
+	grep "^eco_freeze:" $(ECO_LOGS)/eco_edit.log
+
+$(ECO_FLOW)/eco_routed.spef: $(ECO_DB)/eco_routed.odb
+	ECO_EXTRACT_DB=$(abspath $<) ECO_EXTRACT_SPEF=$(abspath $@) ECO_EXTRACT_TAG=routed $(ECO_EXTRACT) \
+		> $(ECO_LOGS)/eco_routed.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_routed.log; rm -f $@; exit 1)
+	grep "^eco_freeze:" $(ECO_LOGS)/eco_routed.log
+
+$(ECO_DB)/eco.odb: $(ECO_FLOW)/eco_routed.spef
+	ECO_PHASE=post $(ECO_RUN) -threads $(FLOW_ROUTE_THREADS) flow/stages/eco_freeze.tcl > $(ECO_LOGS)/eco_post.log 2>&1 \
+		|| (grep -E "rror|eco_freeze:" $(ECO_LOGS)/eco_post.log | tail -20; rm -f $@; exit 1)
+	grep "^eco_freeze:" $(ECO_LOGS)/eco_post.log
+	ECO_EXTRACT_DB=$(abspath $@) ECO_EXTRACT_SPEF=$(abspath $(ECO_FLOW))/eco_after.spef ECO_EXTRACT_TAG=after $(ECO_EXTRACT) \
+		> $(ECO_LOGS)/eco_after.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_after.log; rm -f $@; exit 1)
+	grep "^eco_freeze:" $(ECO_LOGS)/eco_after.log
 	cp $(FLOW_BUILD)/keelung_bpu_bumps.toml $(FLOW_BUILD)/scan_chains.json $(ECO_FLOW)/
 
 $(ECO_DB)/final.odb: $(ECO_DB)/eco.odb flow/stages/eco_finish.tcl
 	$(ECO_RUN) -threads $(FLOW_THREADS) flow/stages/eco_finish.tcl > $(ECO_LOGS)/13_finish.log 2>&1 \
 		|| (grep -E "rror|finish:" $(ECO_LOGS)/13_finish.log | tail -20; rm -f $@; exit 1)
 	grep -E "^finish:|ERROR" $(ECO_LOGS)/13_finish.log
+	klayout -zz -r flow/stages/eco_image.py -rd def_file=$(ECO_DB)/final.def -rd cells_file=$(ECO_FLOW)/eco_cells.txt \
+		-rd png_file=$(ECO_FLOW)/keelung_bpu_eco.png > $(ECO_LOGS)/13_image.log 2>&1 || (grep -v "^Warning" $(ECO_LOGS)/13_image.log | tail -5; exit 1)
+	grep "^eco_image:" $(ECO_LOGS)/13_image.log
 
 # Views, sign-off, own scripts and hand-off of the ECO's block, each in the ECO's own folders
 ECO_MAKE = $(MAKE) FLOW_BUILD=$(ECO_FLOW) VIEW_DATABASE= CHECKS_BUILD=$(ECO_BUILD)/checks HANDOFF_WORK=$(ECO_BUILD)/handoff_checks
@@ -86,4 +121,5 @@ eco-signoff: views $(ECO_DB)/final.odb $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/freeze || status=1; \
 	openroad -no_init -python -exit scripts/check_floorplan.py $(ECO_DB)/final.odb || status=1; \
 	$(ECO_MAKE) -k scan-shift four-state-netlist vt-mix bist-tap handoff handoff-place handoff-test handoff-lib-check || status=1; \
+	$(MAKE) eco-diff-bad || status=1; \
 	exit $$status

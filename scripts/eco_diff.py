@@ -7,11 +7,15 @@ not reach comes out with the same structure. Every net is named by a hash of its
 macros, ports and constants. A net of the patched netlist whose hash the frozen netlist also has is an
 existing net; the others are driven by new cells. A register, macro or output port pin whose hash differs
 between the two netlists is reconnected. PATCH.tcl holds the edits for flow/stages/eco_freeze.tcl.
+
+ECO_DIFF_SPOIL=1 leaves out the first register pin's reconnection before the script checks its own edits, so
+that the check must fail (make eco-diff-bad).
 """
 
 import gzip
 import hashlib
 import json
+import os
 import random
 import re
 import subprocess
@@ -523,7 +527,10 @@ def main(arguments):
     for cell in new_cells.values():
         edited[cell["name"]] = {"cell": cell["cell"], "pins": {pin: net for pin, (kind, net) in cell["pins"].items()
                                                                 if kind != "open"}}
-    for name, pin, old_net, (kind, net) in reconnections:
+    spoiled = reconnections[1:] if os.environ.get("ECO_DIFF_SPOIL") == "1" else reconnections
+    if spoiled is not reconnections:
+        print(f"eco_diff: ECO_DIFF_SPOIL=1 leaves {reconnections[0][0]}/{reconnections[0][1]} on its frozen net")
+    for name, pin, old_net, (kind, net) in spoiled:
         edited[name]["pins"][pin] = net
     result = Netlist(None, cells, edited, frozen.ports)
     result_points = result.compare_points()

@@ -1,10 +1,14 @@
 # Functional ECO on release 1.1's final database: the logic difference that scripts/eco_diff.py found between
 # the frozen and the patched synthesis is applied by name, only the new cells are placed, the changed nets are
-# routed among the others, and hold is repaired on the block as it stands.
-# ECO_START names the start database, ECO_PATCH the edits; the result goes to FLOW_DB/eco.odb.
+# repaired and routed among the kept wires of all others, and a second repair on their extraction follows.
+# ECO_PHASE=edit reads ECO_START with its extraction FLOW_BUILD/eco_before.spef, applies the edits of
+# ECO_PATCH and writes FLOW_DB/eco_routed.odb; ECO_PHASE=post reads that with FLOW_BUILD/eco_routed.spef and
+# writes FLOW_DB/eco.odb. flow/stages/eco_extract.tcl extracts between them in a session of its own.
 
 source flow/stages/corners.tcl
-read_db $::env(ECO_START)
+set phase $::env(ECO_PHASE)
+if {$phase ni {edit post}} { error "eco_freeze: ECO_PHASE is edit or post, not $phase" }
+read_db [expr {$phase eq "edit" ? $::env(ECO_START) : "$::env(FLOW_DB)/eco_routed.odb"}]
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -13,24 +17,36 @@ source flow/stages/route_layers.tcl
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
-# Timing of the start block on its own extracted wires; the ECO's new nets get estimates from their guides.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set spef $::env(FLOW_BUILD)/eco_before.spef
-write_spef $spef
+# Timing on the extracted wires of the phase's start; the ECO's new nets get estimates from their placement.
+set spef $::env(FLOW_BUILD)/[expr {$phase eq "edit" ? "eco_before.spef" : "eco_routed.spef"}]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 set ::clock_tree_built 1
 read_sdc flow/sdc/keelung_bpu_flow.sdc
 set_propagated_clock [all_clocks]
-report_corners eco_freeze "before"
+set worst [report_corners eco_freeze [expr {$phase eq "edit" ? "before" : "routed"}]]
 
+# The start block's cells with their places and masters, kept in a file for the second phase
 set start_insts {}
 set start_masters {}
-foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} continue
-    dict set start_insts [$inst getName] [$inst getLocation]
-    dict set start_masters [$inst getName] [$inst getMaster]
+set start_file $::env(FLOW_BUILD)/eco_start_cells.txt
+if {$phase eq "edit"} {
+    set file [open $start_file w]
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        dict set start_insts [$inst getName] [$inst getLocation]
+        dict set start_masters [$inst getName] [$inst getMaster]
+        puts $file [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    close $file
+} else {
+    set file [open $start_file]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line name master_name x y
+        dict set start_insts $name [list $x $y]
+        dict set start_masters $name [[ord::get_db] findMaster $master_name]
+    }
+    close $file
 }
 
 # A net of the frozen synthesis, found in the layout by its name, else by its driver's output pin, and where
@@ -51,12 +67,26 @@ proc find_inst {name} {
     return $inst
 }
 
+# An input port's net in the layout feeds the flow's input buffer alone; a new load joins the buffer's output,
+# the same signal. On the raw port net the run at 832c57f loaded ic_stall with 22.8 fF, 56 ps late at SS.
+proc past_input_buffer {net} {
+    if {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} { return $net }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match input* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [$out getNet] }
+        }
+    }
+    error "eco_freeze: input port net [$net getName] has no input buffer in the layout"
+}
+
 proc frozen_net {name} {
     if {![dict exists $::frozen_chains $name]} { error "eco_freeze: the patch gives no driver for $name" }
     foreach link [dict get $::frozen_chains $name] {
         lassign $link net_name inst_name pin
         set net [find_net $net_name]
-        if {$net ne "NULL"} { return $net }
+        if {$net ne "NULL"} { return [past_input_buffer $net] }
         if {$inst_name eq ""} continue
         set inst [find_inst $inst_name]
         if {$inst eq "NULL"} continue
@@ -106,45 +136,6 @@ proc eco_reconnect {inst_name pin frozen_name kind net_name} {
     lappend ::reconnected [$old getName]
 }
 
-source $::env(ECO_PATCH)
-puts "eco_freeze: [llength $new_insts] cells and [llength $reconnected] pins from the patch"
-
-# Logic that drove only the reconnected pins, back to the registers
-set removed {}
-set queue $reconnected
-while {[llength $queue]} {
-    set net [$block findNet [lindex $queue 0]]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL"} continue
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-    }
-    if {$loads || [llength [$net getBTerms]] || $driver eq ""} continue
-    set master [$driver getMaster]
-    if {[$master isSequential] || [$master getType] ne "CORE"} continue
-    foreach iterm [$driver getITerms] {
-        set input [$iterm getNet]
-        if {$input ne "NULL" && ![$iterm isOutputSignal] && [$input getSigType] ni {POWER GROUND}} {
-            lappend queue [$input getName]
-        }
-    }
-    lappend removed [$driver getName]
-    odb::dbInst_destroy $driver
-    dict unset changed_nets [$net getName]
-    odb::dbNet_destroy $net
-}
-puts "eco_freeze: [llength $removed] cells removed that drove nothing any more"
-
-# The removed cells, for the ECO's sign-off configuration, which keeps a committed copy
-set file [open $::env(FLOW_BUILD)/keelung_bpu_freeze_removed.toml w]
-puts $file "# Written by flow/stages/eco_freeze.tcl: the release's cells that the ECO removes"
-puts $file {[frozen]}
-puts $file "except = \[[join [lmap name [lsort $removed] { string cat \" [string map {\\ \\\\} $name] \" }] {, }]\]"
-puts $file "reason = \"they drove only logic that the patch replaces\""
-close $file
-
 # New cells start at the middle of the cells that they join, and only they move while they are legalized.
 # Cells placed later join nets of cells placed earlier, so a second pass moves them toward settled places.
 proc middle_of_neighbours {inst placed_only} {
@@ -167,29 +158,15 @@ proc middle_of_neighbours {inst placed_only} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-remove_fillers
-foreach inst $new_insts {
-    set place [middle_of_neighbours $inst 1]
-    if {$place eq ""} { set place [[$block getCoreArea] ll] }
-    $inst setLocation {*}$place
-    $inst setPlacementStatus PLACED
+# The cells that a round left as they were: name, master and place
+proc cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
 }
-foreach inst $new_insts {
-    set place [middle_of_neighbours $inst 0]
-    if {$place ne ""} { $inst setLocation {*}$place }
-}
-
-# ECO_ROUTE: all (default), changed, or none to stop before routing
-set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
-global_route -start_incremental
-set kept {}
-foreach inst [$block getInsts] {
-    if {$inst in $new_insts || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-}
-detailed_placement
-foreach inst $kept { $inst setPlacementStatus PLACED }
 
 # Repair on the changed nets only: the cells on them may be sized and the nets buffered, and every other cell
 # and net is dont_touch. Scan flops and clock gates cannot be sized (dont_use), so a flop on a changed net only
@@ -198,124 +175,226 @@ foreach inst $kept { $inst setPlacementStatus PLACED }
 # start 48 ps late that met on their extracted wires (fifth trial), and no parasitics for the new nets let
 # the routed block miss setup by 342 ps (the first make run). The synthesized logic that the patch copies has
 # no buffering of its own, so with no repair the row buffer's bits came out 317 ps late (second trial).
-set eco_names {}
-dict for {name net} $changed_nets {
-    if {[catch {$net getITerms} iterms]} continue
-    foreach iterm $iterms { dict set eco_names [[$iterm getInst] getName] 1 }
-}
-foreach inst [$block getInsts] {
-    if {![dict exists $eco_names [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-foreach net [$block getNets] {
-    if {![dict exists $changed_nets [$net getName]] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 1
+proc repair_changed {tag spef setup_margin} {
+    set eco_names {}
+    dict for {name net} $::changed_nets {
+        if {[catch {$net getITerms} iterms]} continue
+        foreach iterm $iterms { dict set eco_names [[$iterm getInst] getName] 1 }
     }
-}
-estimate_parasitics -placement
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_corners eco_freeze "edited"
-repair_design -slew_margin 10 -match_cell_footprint
-repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -match_cell_footprint
-repair_timing -hold -hold_margin 5 -match_cell_footprint
-report_corners eco_freeze "repaired"
-report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-foreach net [$block getNets] { $net setDoNotTouch 0 }
+    foreach inst [$::block getInsts] {
+        if {![dict exists $eco_names [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+    foreach net [$::block getNets] {
+        if {![dict exists $::changed_nets [$net getName]] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
+            $net setDoNotTouch 1
+        }
+    }
+    estimate_parasitics -placement
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    report_corners eco_freeze "$tag"
+    repair_design -slew_margin 10 -match_cell_footprint
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+        -match_cell_footprint
+    repair_timing -hold -hold_margin 5 -match_cell_footprint
+    report_corners eco_freeze "$tag repaired"
+    report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
+    foreach inst [$::block getInsts] { $inst setDoNotTouch 0 }
+    foreach net [$::block getNets] { $net setDoNotTouch 0 }
 
-# A start cell that the repair made wider goes back to its own master, since it cannot move: the footprint
-# rule still let four cells grow, and one of them then overlapped its neighbour (seventh trial).
-set restored 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_masters $name]} continue
-    set master [dict get $start_masters $name]
-    if {[$inst getMaster] ne $master && [[$inst getMaster] getWidth] != [$master getWidth]} {
-        $inst swapMaster $master
-        incr restored
+    # A start cell that the repair made wider goes back to its own master, since it cannot move: the footprint
+    # rule still let four cells grow, and one of them then overlapped its neighbour (seventh trial). (The
+    # repair's view after a master swap is not to be trusted: the swap drops the extraction of the cell's nets.)
+    set restored 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_masters $name]} continue
+        set master [dict get $::start_masters $name]
+        if {[$inst getMaster] ne $master && [[$inst getMaster] getWidth] != [$master getWidth]} {
+            $inst swapMaster $master
+            incr restored
+        }
     }
-}
-puts "eco_freeze: $restored start cells back to their own size"
-report_corners eco_freeze "restored"
+    puts "eco_freeze: $tag: $restored start cells back to their own size"
 
-# The repair's own buffers and resized cells are legalized in turn.
-set kept {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_insts $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-}
-detailed_placement
-foreach inst $kept { $inst setPlacementStatus PLACED }
-foreach inst [$block getInsts] {
-    if {[dict exists $start_insts [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
+    # The repair's own buffers and resized cells are legalized in turn, with every start cell locked.
+    set kept {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::start_insts [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
     }
+    detailed_placement
+    foreach inst $kept { $inst setPlacementStatus PLACED }
 }
-global_route -end_incremental
-if {$route eq "none"} {
-    puts "eco_freeze: stopped before routing (ECO_ROUTE=none)"
+
+# The nets of every cell that is new since a round began or whose place or master changed in it. A change of
+# threshold voltage alone keeps the cell's layout (the L, R and SL masters differ only in their implants), so
+# its nets keep their wires.
+proc same_layout {master_name other_name} {
+    set pattern {_ASAP7_75t_(L|R|SL)$}
+    return [expr {[regsub $pattern $master_name {}] eq [regsub $pattern $other_name {}]}]
+}
+
+proc nets_of_changed_cells {states} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        if {[dict exists $states $name]} {
+            lassign [dict get $states $name] master_name x y
+            if {[list $x $y] eq [$inst getLocation] && [same_layout $master_name [[$inst getMaster] getName]]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+    }
+    return $nets
+}
+
+# Routes the given nets again. Every other routed net keeps its wires as FIXED while the detailed router runs,
+# so that its search and repair cannot rip them up, and is ROUTED again after; routing every net from its
+# guide changed 20,028 nets (the run at 832c57f). (The trials that routed the changed nets alone and ended on
+# untouched port nets without their pins, DRT-0206, had extracted the block in the same session.)
+proc route_nets {nets tag} {
+    set fixed {}
+    set count 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {$::route eq "all" || [dict exists $nets [$net getName]]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            incr count
+        } elseif {[$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"} {
+            $net setWireType FIXED
+            lappend fixed $net
+        }
+    }
+    puts "eco_freeze: $tag: $count nets to route, [llength $fixed] kept as they are"
+    set report $::reports/eco_freeze_${tag}_drc.rpt
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+    foreach net $fixed { $net setWireType ROUTED }
+    set violations 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set violations [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    puts "eco_freeze: $tag: $violations violations left by the router"
+    return $violations
+}
+
+if {$phase eq "edit"} {
+    # The global router follows every edit from here on, so that each changed net gets a new guide.
+    global_route -start_incremental
+    source $::env(ECO_PATCH)
+    puts "eco_freeze: [llength $new_insts] cells and [llength $reconnected] pins from the patch"
+
+    # Logic that drove only the reconnected pins, back to the registers
+    set removed {}
+    set queue $reconnected
+    while {[llength $queue]} {
+        set net [$block findNet [lindex $queue 0]]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || [llength [$net getBTerms]] || $driver eq ""} continue
+        set master [$driver getMaster]
+        if {[$master isSequential] || [$master getType] ne "CORE"} continue
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {$input ne "NULL" && ![$iterm isOutputSignal] && [$input getSigType] ni {POWER GROUND}} {
+                lappend queue [$input getName]
+            }
+        }
+        lappend removed [$driver getName]
+        odb::dbInst_destroy $driver
+        dict unset changed_nets [$net getName]
+        odb::dbNet_destroy $net
+    }
+    puts "eco_freeze: [llength $removed] cells removed that drove nothing any more"
+
+    # The removed cells, for the ECO's sign-off configuration, which keeps a committed copy
+    set file [open $::env(FLOW_BUILD)/keelung_bpu_freeze_removed.toml w]
+    puts $file "# Written by flow/stages/eco_freeze.tcl: the release's cells that the ECO removes"
+    puts $file {[frozen]}
+    puts $file "except = \[[join [lmap name [lsort $removed] { string cat \" [string map {\\ \\\\} $name] \" }] {, }]\]"
+    puts $file "reason = \"they drove only logic that the patch replaces\""
+    close $file
+
+    remove_fillers
+    foreach inst $new_insts {
+        set place [middle_of_neighbours $inst 1]
+        if {$place eq ""} { set place [[$block getCoreArea] ll] }
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $new_insts {
+        set place [middle_of_neighbours $inst 0]
+        if {$place ne ""} { $inst setLocation {*}$place }
+    }
+
+    # ECO_ROUTE: changed (default) routes the nets that the ECO changed among the kept wires of all others; all
+    # routes every signal net again from its guide; none stops before routing.
+    set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {$inst in $new_insts || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+    detailed_placement
+    foreach inst $kept { $inst setPlacementStatus PLACED }
+    global_connect
+
+    set states [cell_states]
+    repair_changed "edited" $spef 50
+    dict for {name net} [nets_of_changed_cells $states] { dict set changed_nets $name $net }
+    global_route -end_incremental
+    write_db $::env(FLOW_DB)/eco_placed.odb
+    if {$route eq "none"} {
+        puts "eco_freeze: stopped before routing (ECO_ROUTE=none), placed database in eco_placed.odb"
+        exit
+    }
+    route_nets $changed_nets routed
+    set file [open $::env(FLOW_BUILD)/eco_changed_nets.txt w]
+    puts $file [join [lsort [dict keys $changed_nets]] \n]
+    close $file
+    write_db $::env(FLOW_DB)/eco_routed.odb
     exit
 }
 
-# The changed nets lose their wires, and so do the nets of every cell within 2 um of a cell whose pins changed:
-# with the changed nets alone, the router found no access to a reconnected register pin among its neighbours'
-# wires (DRT-1231) on the first trial of this patch. Port nets keep theirs: routed again from the incremental
-# guides, three ic_ptr_addr nets lost their port pins (DRT-0206) on the second trial.
-set touched {}
-foreach net [dict values $changed_nets] {
-    if {[catch {$net getITerms} iterms]} continue
-    foreach iterm $iterms { dict set touched [[$iterm getInst] getName] [$iterm getInst] }
+# Second phase. A second repair on the extracted wires of the first route: the first repair's placement
+# estimates missed long new branches on frozen nets (the run at 832c57f read 415 ps of slew on a start NOR2
+# loaded by a new AND3). Only what it changes is routed again.
+set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+set changed_nets {}
+set file [open $::env(FLOW_BUILD)/eco_changed_nets.txt]
+foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set changed_nets $name $net }
 }
-set bin 5000
-set bins {}
-foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} { dict lappend bins "$x $y" $inst }
-    }
+close $file
+set violations 0
+set file [open $reports/eco_freeze_routed_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+if {$worst < 0} {
+    set states [cell_states]
+    global_route -start_incremental
+    repair_changed "post-route" $spef 10
+    set round_nets [nets_of_changed_cells $states]
+    global_route -end_incremental
+    set violations [route_nets $round_nets post-route]
+} else {
+    puts "eco_freeze: no second repair, the routed block meets timing"
 }
-set margin 2000
-set neighbours {}
-dict for {name inst} $touched {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-            if {![dict exists $bins "$x $y"]} continue
-            foreach other [dict get $bins "$x $y"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
-                    dict set neighbours [$net getName] 1
-                }
-            }
-        }
-    }
-}
-
-# With ECO_ROUTE=all every signal net is routed again from its guide instead, as the flow's own rounds on the
-# routed block do. On a trial patch of 689 cells the changed nets alone broke two untouched port nets
-# (DRT-0206).
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {$route eq "changed" && ![dict exists $changed_nets [$net getName]] && ![dict exists $neighbours [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
-puts "eco_freeze: $rerouted nets to route"
-detailed_route -output_drc $reports/eco_freeze_drc.rpt -droute_end_iter 20 -verbose 1
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
@@ -323,12 +402,6 @@ write_db $::env(FLOW_DB)/eco_unchecked.odb
 check_placement -verbose
 file delete $::env(FLOW_DB)/eco_unchecked.odb
 
-set violations 0
-if {[file exists $reports/eco_freeze_drc.rpt]} {
-    set file [open $reports/eco_freeze_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -337,12 +410,14 @@ foreach inst [$block getInsts] {
 puts "eco_freeze: $violations violations left by the router, $moved start cells moved"
 write_db $::env(FLOW_DB)/eco.odb
 
-# Timing under the flow's constraints on the extracted block, for the log
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set spef $::env(FLOW_BUILD)/eco_after.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_corners eco_freeze "after"
-report_checks -path_delay max -scenes slow -format end -group_path_count 5
-report_checks -path_delay min -scenes fast -format end -group_path_count 5
+# The cells that the ECO added, for the picture of the changed region
+set file [open $::env(FLOW_BUILD)/eco_cells.txt w]
+puts $file "# Written by flow/stages/eco_freeze.tcl: the cells that the ECO added to release 1.1's block"
+set added 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]] || [string match FILLER* [[$inst getMaster] getName]]} continue
+    puts $file [$inst getName]
+    incr added
+}
+close $file
+puts "eco_freeze: $added cells added"
