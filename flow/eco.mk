@@ -37,7 +37,7 @@ ECO_SYNTH = $(ECO_ORFS)/results/asap7/keelung_bpu/base/1_2_yosys.v
 ECO_LIBERTY = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_TT_nldm_211120.lib.gz INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
 	OA_$(vt)VT_TT_nldm_211120.lib.gz SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz SEQ_$(vt)VT_TT_nldm_220123.lib,\
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-ECO_RUN = FLOW_DB=$(abspath $(ECO_DB)) FLOW_BUILD=$(abspath $(ECO_FLOW)) openroad -no_init -exit
+FREEZE_RUN = FLOW_DB=$(abspath $(ECO_DB)) FLOW_BUILD=$(abspath $(ECO_FLOW)) openroad -no_init -exit
 
 .PHONY: eco-flow
 eco-flow: $(ECO_DB)/final.odb
@@ -75,7 +75,7 @@ $(ECO_STAMPS)/eco.sha: $(ECO_FLOW)/eco_patch.tcl FORCE
 	$(call stamp,$(FLOW_DB)/final.odb $(ECO_FLOW)/eco_patch.tcl flow/stages/eco_freeze.tcl flow/stages/eco_extract.tcl \
 		$(BACK_STAGES))
 
-ECO_EXTRACT = $(ECO_RUN) -threads $(FLOW_THREADS) flow/stages/eco_extract.tcl
+ECO_EXTRACT = $(FREEZE_RUN) -threads $(FLOW_THREADS) flow/stages/eco_extract.tcl
 
 $(ECO_FLOW)/eco_before.spef: $(ECO_STAMPS)/eco.sha
 	@mkdir -p $(ECO_DB) $(ECO_LOGS)
@@ -85,7 +85,7 @@ $(ECO_FLOW)/eco_before.spef: $(ECO_STAMPS)/eco.sha
 
 $(ECO_DB)/eco_routed.odb: $(ECO_FLOW)/eco_before.spef
 	ECO_PHASE=edit ECO_START=$(abspath $(FLOW_DB))/final.odb ECO_PATCH=$(abspath $(ECO_FLOW))/eco_patch.tcl \
-		$(ECO_RUN) -threads $(FLOW_ROUTE_THREADS) flow/stages/eco_freeze.tcl > $(ECO_LOGS)/eco_edit.log 2>&1 \
+		$(FREEZE_RUN) -threads $(FLOW_ROUTE_THREADS) flow/stages/eco_freeze.tcl > $(ECO_LOGS)/eco_edit.log 2>&1 \
 		|| (grep -E "rror|eco_freeze:" $(ECO_LOGS)/eco_edit.log | tail -20; rm -f $@; exit 1)
 	grep "^eco_freeze:" $(ECO_LOGS)/eco_edit.log
 
@@ -95,7 +95,7 @@ $(ECO_FLOW)/eco_routed.spef: $(ECO_DB)/eco_routed.odb
 	grep "^eco_freeze:" $(ECO_LOGS)/eco_routed.log
 
 $(ECO_DB)/eco.odb: $(ECO_FLOW)/eco_routed.spef
-	ECO_PHASE=post $(ECO_RUN) -threads $(FLOW_ROUTE_THREADS) flow/stages/eco_freeze.tcl > $(ECO_LOGS)/eco_post.log 2>&1 \
+	ECO_PHASE=post $(FREEZE_RUN) -threads $(FLOW_ROUTE_THREADS) flow/stages/eco_freeze.tcl > $(ECO_LOGS)/eco_post.log 2>&1 \
 		|| (grep -E "rror|eco_freeze:" $(ECO_LOGS)/eco_post.log | tail -20; rm -f $@; exit 1)
 	grep "^eco_freeze:" $(ECO_LOGS)/eco_post.log
 	ECO_EXTRACT_DB=$(abspath $@) ECO_EXTRACT_SPEF=$(abspath $(ECO_FLOW))/eco_after.spef ECO_EXTRACT_TAG=after $(ECO_EXTRACT) \
@@ -104,7 +104,7 @@ $(ECO_DB)/eco.odb: $(ECO_FLOW)/eco_routed.spef
 	cp $(FLOW_BUILD)/keelung_bpu_bumps.toml $(FLOW_BUILD)/scan_chains.json $(ECO_FLOW)/
 
 $(ECO_DB)/final.odb: $(ECO_DB)/eco.odb flow/stages/eco_finish.tcl
-	$(ECO_RUN) -threads $(FLOW_THREADS) flow/stages/eco_finish.tcl > $(ECO_LOGS)/13_finish.log 2>&1 \
+	$(FREEZE_RUN) -threads $(FLOW_THREADS) flow/stages/eco_finish.tcl > $(ECO_LOGS)/13_finish.log 2>&1 \
 		|| (grep -E "rror|finish:" $(ECO_LOGS)/13_finish.log | tail -20; rm -f $@; exit 1)
 	grep -E "^finish:|ERROR" $(ECO_LOGS)/13_finish.log
 	klayout -zz -r flow/stages/eco_image.py -rd def_file=$(ECO_DB)/final.def -rd cells_file=$(ECO_FLOW)/eco_cells.txt \
