@@ -962,15 +962,25 @@ set or clear, by ``cec``.
 ``flow/stages/eco_freeze.tcl`` applies the edits to the final database by
 name, removes the cells that drove only logic that the patch replaced,
 places each new cell at the middle of the cells that it joins, and
-legalizes with every other cell locked, so no start cell moves. It then
-repairs setup (with a 50 ps margin) and hold on the changed nets alone, every
-other cell and net being dont_touch, with the start's nets on their extracted
-wires and the new nets on placement estimates. The copied logic comes from
-synthesis without any buffering, and one select of the 128 row-buffer bits
-was 317 ps late without this repair. A start cell that the repair widened
-goes back to its own size. Routing the changed nets alone among the others
-broke untouched port nets on this block (``DRT-0206``) in two trials, so every
-signal net is routed again from its guide, as in the flow's own rounds
-(``ECO_ROUTE=changed`` keeps the incremental route for later trials). ``signoff/keelung_bpu_freeze.toml``
+legalizes with every other cell locked, so no start cell moves. A new load
+of an input port joins the output of the port's input buffer, the same
+signal, not the port's own net. The stage then repairs setup (with a 50 ps
+margin) and hold on the changed nets alone, every other cell and net being
+dont_touch, with the start's nets on their extracted wires and the new nets
+on placement estimates. The copied logic comes from synthesis without any
+buffering, and one select of the 128 row-buffer bits was 317 ps late
+without this repair. A start cell that the repair widened goes back to its
+own size. Only the changed nets are routed again: every other net keeps its
+wires, marked fixed while the detailed router runs so that its search and
+repair cannot rip them up. A second phase extracts the routed block and, if
+setup or hold misses, repairs the changed nets once more on that extraction
+and routes again only what the repair changed. Each extraction runs in a
+session of its own (``flow/stages/eco_extract.tcl``), since extraction
+rewrites the wires in memory and drops the router's patches (the release's
+own rounds write their database before extracting for that reason). In a
+trial of this stage that had extracted the start block in its own session,
+the detailed router found 8,231 untouched nets broken and two million
+markers in its first pass. ``ECO_ROUTE=all`` routes every signal net again instead,
+as the flow's own rounds do. ``signoff/keelung_bpu_freeze.toml``
 signs the result off with the same limits and a ``[frozen]`` table against
 release 1.1's final database.

@@ -253,6 +253,298 @@ proc nets_of_changed_cells {states} {
     return $nets
 }
 
+# Routes the given nets again among the wires of all others. A net whose pins span a box within 1 um of a cell
+# on the given nets keeps its wires but may be ripped up and routed again by the detailed router's search and
+# repair; every other routed net is FIXED while the router runs, so that it stays as it is, and ROUTED again
+# after. With every other net fixed, the router found no access point to a reconnected row-buffer pin
+# (DRT-1231, second pass); routing every net from its guide changed 20,028 nets (the run at 832c57f).
+proc route_nets {nets tag} {
+    set bin 10000
+    set margin 1000
+    set boxes {}
+    dict for {name net} $nets {
+        if {[catch {$net getITerms} iterms]} continue
+        foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            set near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            lassign $near x0 y0 x1 y1
+            for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+                for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} { dict lappend boxes "$x $y" $near }
+            }
+        }
+    }
+    set fixed {}
+    set count 0
+    set near_count 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {$::route eq "all" || [dict exists $nets [$net getName]]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            incr count
+            continue
+        }
+        if {[$net getWire] eq "NULL" || [$net getWireType] ne "ROUTED"} continue
+        set span [$net getTermBBox]
+        set near 0
+        for {set x [expr {[$span xMin] / $bin}]} {!$near && $x <= [$span xMax] / $bin} {incr x} {
+            for {set y [expr {[$span yMin] / $bin}]} {!$near && $y <= [$span yMax] / $bin} {incr y} {
+                if {![dict exists $boxes "$x $y"]} continue
+                foreach box [dict get $boxes "$x $y"] {
+                    lassign $box x0 y0 x1 y1
+                    if {[$span xMax] >= $x0 && [$span xMin] <= $x1 && [$span yMax] >= $y0 && [$span yMin] <= $y1} {
+                        set near 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$near} {
+            incr near_count
+        } else {
+            $net setWireType FIXED
+            lappend fixed $net
+        }
+    }
+    puts "eco_freeze: $tag: $count nets to route, $near_count near them that may be ripped up, [llength $fixed] fixed"
+    set report $::reports/eco_freeze_${tag}_drc.rpt
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+    foreach net $fixed { $net setWireType ROUTED }
+    set violations 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set violations [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    puts "eco_freeze: $tag: $violations violations left by the router"
+    return $violations
+}
+
+if {$phase eq "edit"} {
+    set file [open $start_file w]
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        dict set start_insts [$inst getName] [$inst getLocation]
+        dict set start_masters [$inst getName] [$inst getMaster]
+        puts $file [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    close $file
+} else {
+    set file [open $start_file]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line name master_name x y
+        dict set start_insts $name [list $x $y]
+        dict set start_masters $name [[ord::get_db] findMaster $master_name]
+    }
+    close $file
+}
+
+# A net of the frozen synthesis, found in the layout by its name, else by its driver's output pin, and where
+# the layout lost a synthesized buffer, by the buffer's input in turn
+set frozen_chains {}
+proc eco_frozen {name chain} { dict set ::frozen_chains $name $chain }
+
+# The layout keeps the brackets of a synthesized name escaped, a bus bit's not.
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
+    return $net
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [string map {[ \\[ ] \\]} $name]] }
+    return $inst
+}
+
+# An input port's net in the layout feeds the flow's input buffer alone; a new load joins the buffer's output,
+# the same signal. On the raw port net the run at 832c57f loaded ic_stall with 22.8 fF, 56 ps late at SS.
+proc past_input_buffer {net} {
+    if {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} { return $net }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match input* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [$out getNet] }
+        }
+    }
+    error "eco_freeze: input port net [$net getName] has no input buffer in the layout"
+}
+
+proc frozen_net {name} {
+    if {![dict exists $::frozen_chains $name]} { error "eco_freeze: the patch gives no driver for $name" }
+    foreach link [dict get $::frozen_chains $name] {
+        lassign $link net_name inst_name pin
+        set net [find_net $net_name]
+        if {$net ne "NULL"} { return [past_input_buffer $net] }
+        if {$inst_name eq ""} continue
+        set inst [find_inst $inst_name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} { return $net }
+    }
+    error "eco_freeze: net $name of the frozen synthesis is not in the layout"
+}
+
+set changed_nets {}
+set edited_insts {}
+set new_insts {}
+
+proc eco_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    dict set ::changed_nets $name $net
+}
+
+proc eco_cell {name master_name connections} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco_freeze: no master $master_name" }
+    set inst [odb::dbInst_create $::block $master $name]
+    foreach {pin kind net_name} $connections {
+        set net [expr {$kind eq "new" ? [$::block findNet $net_name] : [frozen_net $net_name]}]
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco_freeze: $master_name has no pin $pin" }
+        $iterm connect $net
+        dict set ::changed_nets [$net getName] $net
+    }
+    lappend ::new_insts $inst
+}
+
+set reconnected {}
+proc eco_reconnect {inst_name pin frozen_name kind net_name} {
+    set inst [find_inst $inst_name]
+    if {$inst eq "NULL"} { error "eco_freeze: instance $inst_name is not in the layout" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco_freeze: $inst_name has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old eq "NULL"} { error "eco_freeze: $inst_name/$pin is unconnected" }
+    set net [expr {$kind eq "new" ? [$::block findNet $net_name] : [frozen_net $net_name]}]
+    $iterm disconnect
+    $iterm connect $net
+    dict set ::edited_insts $inst_name $inst
+    dict set ::changed_nets [$old getName] $old
+    dict set ::changed_nets [$net getName] $net
+    lappend ::reconnected [$old getName]
+}
+
+# New cells start at the middle of the cells that they join, and only they move while they are legalized.
+# Cells placed later join nets of cells placed earlier, so a second pass moves them toward settled places.
+proc middle_of_neighbours {inst placed_only} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst || ($placed_only && [$other_inst getPlacementStatus] eq "NONE")} continue
+            lassign [$other_inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# The cells that a round left as they were: name, master and place
+proc cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+# Repair on the changed nets only: the cells on them may be sized and the nets buffered, and every other cell
+# and net is dont_touch. Scan flops and clock gates cannot be sized (dont_use), so a flop on a changed net only
+# takes a buffer before its pin. The start's nets keep their extracted parasitics, read again over the
+# placement estimates, so that only the new nets are estimated: estimates for every net showed paths of the
+# start 48 ps late that met on their extracted wires (fifth trial), and no parasitics for the new nets let
+# the routed block miss setup by 342 ps (the first make run). The synthesized logic that the patch copies has
+# no buffering of its own, so with no repair the row buffer's bits came out 317 ps late (second trial).
+proc repair_changed {tag spef setup_margin} {
+    set eco_names {}
+    dict for {name net} $::changed_nets {
+        if {[catch {$net getITerms} iterms]} continue
+        foreach iterm $iterms { dict set eco_names [[$iterm getInst] getName] 1 }
+    }
+    foreach inst [$::block getInsts] {
+        if {![dict exists $eco_names [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+    foreach net [$::block getNets] {
+        if {![dict exists $::changed_nets [$net getName]] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
+            $net setDoNotTouch 1
+        }
+    }
+    estimate_parasitics -placement
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    report_corners eco_freeze "$tag"
+    repair_design -slew_margin 10 -match_cell_footprint
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+        -match_cell_footprint
+    repair_timing -hold -hold_margin 5 -match_cell_footprint
+    report_corners eco_freeze "$tag repaired"
+    report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
+    foreach inst [$::block getInsts] { $inst setDoNotTouch 0 }
+    foreach net [$::block getNets] { $net setDoNotTouch 0 }
+
+    # A start cell that the repair made wider goes back to its own master, since it cannot move: the footprint
+    # rule still let four cells grow, and one of them then overlapped its neighbour (seventh trial). (The
+    # repair's view after a master swap is not to be trusted: the swap drops the extraction of the cell's nets.)
+    set restored 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_masters $name]} continue
+        set master [dict get $::start_masters $name]
+        if {[$inst getMaster] ne $master && [[$inst getMaster] getWidth] != [$master getWidth]} {
+            $inst swapMaster $master
+            incr restored
+        }
+    }
+    puts "eco_freeze: $tag: $restored start cells back to their own size"
+
+    # The repair's own buffers and resized cells are legalized in turn, with every start cell locked.
+    set kept {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::start_insts [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+    detailed_placement
+    foreach inst $kept { $inst setPlacementStatus PLACED }
+}
+
+# The nets of every cell that is new since a round began or whose place or master changed in it. A change of
+# threshold voltage alone keeps the cell's layout (the L, R and SL masters differ only in their implants), so
+# its nets keep their wires.
+proc same_layout {master_name other_name} {
+    set pattern {_ASAP7_75t_(L|R|SL)$}
+    return [expr {[regsub $pattern $master_name {}] eq [regsub $pattern $other_name {}]}]
+}
+
+proc nets_of_changed_cells {states} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        if {[dict exists $states $name]} {
+            lassign [dict get $states $name] master_name x y
+            if {[list $x $y] eq [$inst getLocation] && [same_layout $master_name [[$inst getMaster] getName]]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+    }
+    return $nets
+}
+
 # Routes the given nets again. Every other routed net keeps its wires as FIXED while the detailed router runs,
 # so that its search and repair cannot rip them up, and is ROUTED again after; routing every net from its
 # guide changed 20,028 nets (the run at 832c57f). (The trials that routed the changed nets alone and ended on
