@@ -977,10 +977,11 @@ setup or hold misses, repairs the changed nets once more on that extraction
 and routes again only what the repair changed. Each extraction runs in a
 session of its own (``flow/stages/eco_extract.tcl``), since extraction
 rewrites the wires in memory and drops the router's patches (the release's
-own rounds write their database before extracting for that reason). In a
-trial of this stage that had extracted the start block in its own session,
-the detailed router found 8,231 untouched nets broken and two million
-markers in its first pass. ``ECO_ROUTE=all`` routes every signal net again instead,
+own rounds write their database before extracting for that reason). On
+release 1.1's final database with the wires of two nets removed, the
+detailed router's first pass met 4 markers; after an extraction in the same
+session it met 828,467 by a third of that pass, and a trial of this stage
+that extracted in its own session found 8,231 untouched nets broken. ``ECO_ROUTE=all`` routes every signal net again instead,
 as the flow's own rounds do. ``signoff/keelung_bpu_freeze.toml``
 signs the result off with the same limits and a ``[frozen]`` table against
 release 1.1's final database.

@@ -112,7 +112,7 @@ $(ECO_DB)/final.odb: $(ECO_DB)/eco.odb flow/stages/eco_finish.tcl
 	grep "^eco_image:" $(ECO_LOGS)/13_image.log
 
 # Views, sign-off, own scripts and hand-off of the ECO's block, each in the ECO's own folders
-ECO_MAKE = $(MAKE) FLOW_BUILD=$(ECO_FLOW) VIEW_DATABASE= CHECKS_BUILD=$(ECO_BUILD)/checks HANDOFF_WORK=$(ECO_BUILD)/handoff_checks
+ECO_MAKE = $(MAKE) -f flow/eco_block.mk FLOW_THREADS=$(FLOW_THREADS)
 
 .PHONY: eco-signoff
 eco-signoff: views $(ECO_DB)/final.odb $(ECO_BUILD)/design.json

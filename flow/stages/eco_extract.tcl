@@ -1,8 +1,9 @@
 # Extraction of one database of the ECO in a session of its own, and its timing under the flow's constraints:
 # ECO_EXTRACT_DB is read, ECO_EXTRACT_SPEF written, and the worst slacks are logged under ECO_EXTRACT_TAG.
 # Extraction rewrites the wires in memory and drops the router's patches (the release's eco.tcl writes its
-# database before extracting for that reason). In the session of the ECO's edits it left 8,231 untouched
-# nets broken for the detailed router (two million markers in its first pass), so the ECO extracts apart.
+# database before extracting for that reason). On release 1.1's final database with two nets' wires removed,
+# the detailed router's first pass met 4 markers, and 828,467 by a third of it after an extraction in the same
+# session; a trial of the ECO that extracted in its own session left 8,231 untouched nets broken.
 
 source flow/stages/corners.tcl
 read_db $::env(ECO_EXTRACT_DB)
