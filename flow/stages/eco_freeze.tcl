@@ -310,7 +310,23 @@ proc route_nets {nets tag} {
     puts "eco_freeze: $tag: $count nets to route, $near_count near them that may be ripped up, [llength $fixed] fixed"
     set report $::reports/eco_freeze_${tag}_drc.rpt
     file delete $report
-    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+    # Access points of every pin again, as the flow's route stage makes them: a reconnected row-buffer pin had
+    # none in the router's third pass (DRT-1231) when the router made them alone.
+    pin_access
+    if {[catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]} {
+        # The router stops on such a pin. Every signal net is then routed again from its guide, which met
+        # the same edits with 2 markers (the run at 832c57f), and the log says so.
+        puts "eco_freeze: $tag: the router stopped ($message); every signal net is routed again"
+        foreach net $fixed { $net setWireType ROUTED }
+        set fixed {}
+        foreach net [$::block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        file delete $report
+        detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+    }
     foreach net $fixed { $net setWireType ROUTED }
     set violations 0
     if {[file exists $report]} {
