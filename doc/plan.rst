@@ -970,18 +970,22 @@ dont_touch, with the start's nets on their extracted wires and the new nets
 on placement estimates. The copied logic comes from synthesis without any
 buffering, and one select of the 128 row-buffer bits was 317 ps late
 without this repair. A start cell that the repair widened goes back to its
-own size. Only the changed nets are routed again: every other net keeps its
-wires, marked fixed while the detailed router runs so that its search and
-repair cannot rip them up. A second phase extracts the routed block and, if
-setup or hold misses, repairs the changed nets once more on that extraction
-and routes again only what the repair changed. Each extraction runs in a
+own size. Every signal net is then routed again from its guide: routing the
+changed nets alone among the kept wires of the others stopped in every trial
+on a reconnected row-buffer pin without an access point (``DRT-1231``). A
+second phase extracts the routed block and, if setup or hold misses,
+repairs the changed nets once more on that extraction and routes only the
+nets that this repair changed, among the others' wires: nets near the
+changes may be ripped up, port nets and all others are marked fixed while
+the detailed router runs (a port net ripped up near the changes lost its
+pin, ``DRT-0206``). Should the router stop, every net is routed again. Each extraction runs in a
 session of its own (``flow/stages/eco_extract.tcl``), since extraction
 rewrites the wires in memory and drops the router's patches (the release's
 own rounds write their database before extracting for that reason). On
 release 1.1's final database with the wires of two nets removed, the
 detailed router's first pass met 4 markers; after an extraction in the same
 session it met 828,467 by a third of that pass, and a trial of this stage
-that extracted in its own session found 8,231 untouched nets broken. ``ECO_ROUTE=all`` routes every signal net again instead,
-as the flow's own rounds do. ``signoff/keelung_bpu_freeze.toml``
+that extracted in the session of its edits found 8,231 untouched nets
+broken. ``signoff/keelung_bpu_freeze.toml``
 signs the result off with the same limits and a ``[frozen]`` table against
 release 1.1's final database.

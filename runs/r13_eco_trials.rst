@@ -175,3 +175,67 @@ locked limits that need the bench and the layout checks.
 Not run on an ECO database: the rest of sign-off (slack, equivalence,
 gate-level simulation, DRC, LVS, IR and the others), the views, the own
 scripts and the hand-off. Release 1.2 is not signed off.
+
+Trials of the second session
+----------------------------
+
+The run at 832c57f missed setup on the line-predictor banks' ``ren_in``
+(-41.5 ps) because the patch joined two new cells to the ``ic_stall`` port's
+own net: its load went from 2.8 to 22.8 fF and its delay from 11.3 to
+67.2 ps at SS, ahead of the input buffer that the flow had put there
+(``input7255``). In release 1.1 the same endpoint met with +28.0 ps. The
+other misses (``redirect_history[0]`` -21.6 ps, ``lht_repair_index[0]``
+-6.9 ps) ran through start cells whose nets a new cell had joined, on wires
+that the repair had only estimated: a start ``NOR2x1`` loaded with 25.8 fF
+showed 415 ps of slew once routed. The stage now joins new loads of an
+input port to the buffer's output, and repairs a second time on the routed
+block's extraction (``ECO_PHASE=post``).
+
+Incremental route, each trial by hand on run r12's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - trial
+     - what
+     - result
+   * - 8
+     - release 1.1's final database, wires of 7 nets removed, detailed route
+       with the others kept (4 threads)
+     - 6 markers in the first pass, 0 after the second; with every other
+       net marked FIXED the same, and only 5 of the 7 nets differed after
+       (every net compared by wire length and shape count)
+   * - 9
+     - the ECO's edits, then the changed nets routed among the others, in
+       the session that had extracted the start block
+     - 820,701 markers by a third of the first pass and 2.1 million at its
+       end, with or without the others FIXED and with ``global_connect``;
+       8,231 untouched nets were reported broken (pins not reached)
+   * - 10
+     - release 1.1's final database, extracted, then the wires of 2 nets
+       removed and routed in the same session
+     - 828,467 markers by a third of the first pass: extraction in the
+       session breaks the kept wires; the stage now extracts in sessions of
+       its own (``flow/stages/eco_extract.tcl``)
+   * - 11
+     - ``make eco-flow`` at 914aa2e (6 and 6 threads): extraction apart, the
+       651 changed nets routed, every other net FIXED
+     - 2,099 markers after the first pass, 209 after the second, then
+       ``DRT-1231``: no access point for ``row_data[104]``'s D pin, a
+       reconnected row-buffer pin
+   * - 12
+     - the same with the 6,980 nets whose pins span a box within 1 um of a
+       changed cell left free to be ripped up (17e02e8), then with the pin
+       access made again before the router (4f3aa1c; 6 and 8 threads)
+     - ``DRT-1231`` on the same pin in the third pass, both times; the stage
+       then routes every signal net again from its guide
+   * - 13
+     - the run of trial 12 went on: every net routed again in the session
+       whose router had stopped, then the second phase
+     - 158 markers left; setup -94.9 ps at SS on the routed extraction
+       (``redirect_history[0]``, through new logic), which the second
+       repair took to +11.3 ps in its own view; routing its 9 changed nets
+       among the others went from 234 markers to 6, then stopped on
+       ``DRT-0206``: the port net ``ic_ptr_addr[13]``, free to be ripped up
+       near the changes, lost its pin

@@ -3,7 +3,7 @@
 # Extraction rewrites the wires in memory and drops the router's patches (the release's eco.tcl writes its
 # database before extracting for that reason). On release 1.1's final database with two nets' wires removed,
 # the detailed router's first pass met 4 markers, and 828,467 by a third of it after an extraction in the same
-# session; a trial of the ECO that extracted in its own session left 8,231 untouched nets broken.
+# session; a trial of the ECO that extracted in the session of its edits left 8,231 untouched nets broken.
 
 source flow/stages/corners.tcl
 read_db $::env(ECO_EXTRACT_DB)

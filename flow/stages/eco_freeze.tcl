@@ -1,6 +1,7 @@
 # Functional ECO on release 1.1's final database: the logic difference that scripts/eco_diff.py found between
 # the frozen and the patched synthesis is applied by name, only the new cells are placed, the changed nets are
-# repaired and routed among the kept wires of all others, and a second repair on their extraction follows.
+# repaired, every signal net is routed again, and a second repair on the extraction follows, whose changes are
+# routed among the kept wires of all other nets.
 # ECO_PHASE=edit reads ECO_START with its extraction FLOW_BUILD/eco_before.spef, applies the edits of
 # ECO_PATCH and writes FLOW_DB/eco_routed.odb; ECO_PHASE=post reads that with FLOW_BUILD/eco_routed.spef and
 # writes FLOW_DB/eco.odb. flow/stages/eco_extract.tcl extracts between them in a session of its own.
@@ -287,7 +288,9 @@ proc route_nets {nets tag} {
         }
         if {[$net getWire] eq "NULL" || [$net getWireType] ne "ROUTED"} continue
         set span [$net getTermBBox]
-        set near 0
+        # A port net stays fixed: ripped up near the changes, ic_ptr_addr[13] lost its port pin (DRT-0206)
+        # in the second phase of the run at 4f3aa1c, as ic_ptr_addr nets had in the first session's trials.
+        set near [expr {[llength [$net getBTerms]] ? -1 : 0}]
         for {set x [expr {[$span xMin] / $bin}]} {!$near && $x <= [$span xMax] / $bin} {incr x} {
             for {set y [expr {[$span yMin] / $bin}]} {!$near && $y <= [$span yMax] / $bin} {incr y} {
                 if {![dict exists $boxes "$x $y"]} continue
@@ -300,7 +303,7 @@ proc route_nets {nets tag} {
                 }
             }
         }
-        if {$near} {
+        if {$near == 1} {
             incr near_count
         } else {
             $net setWireType FIXED
@@ -392,9 +395,10 @@ if {$phase eq "edit"} {
         if {$place ne ""} { $inst setLocation {*}$place }
     }
 
-    # ECO_ROUTE: changed (default) routes the nets that the ECO changed among the kept wires of all others; all
-    # routes every signal net again from its guide; none stops before routing.
-    set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+    # ECO_ROUTE: all (the default here) routes every signal net again from its guide; changed routes the nets
+    # that the ECO changed among the kept wires of all others, which stopped on a reconnected row-buffer pin
+    # without an access point (DRT-1231) in every trial (runs/r13_eco_trials.rst); none stops before routing.
+    set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
     set kept {}
     foreach inst [$block getInsts] {
         if {$inst in $new_insts || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -424,8 +428,9 @@ if {$phase eq "edit"} {
 
 # Second phase. A second repair on the extracted wires of the first route: the first repair's placement
 # estimates missed long new branches on frozen nets (the run at 832c57f read 415 ps of slew on a start NOR2
-# loaded by a new AND3). Only what it changes is routed again.
-set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+# loaded by a new AND3). Only what it changes is routed again (ECO_ROUTE=changed, the default here), among
+# the kept wires of all others.
+set route [expr {[info exists ::env(ECO_ROUTE_POST)] ? $::env(ECO_ROUTE_POST) : "changed"}]
 set changed_nets {}
 set file [open $::env(FLOW_BUILD)/eco_changed_nets.txt]
 foreach name [split [string trim [read $file]] \n] {
