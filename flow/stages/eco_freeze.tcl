@@ -259,10 +259,16 @@ proc nets_of_changed_cells {states} {
 # repair; every other routed net is FIXED while the router runs, so that it stays as it is, and ROUTED again
 # after. With every other net fixed, the router found no access point to a reconnected row-buffer pin
 # (DRT-1231, third pass); routing every net from its guide changed 20,028 nets (the run at 832c57f).
-proc route_nets {nets tag} {
+proc route_nets {nets tag {markers {}}} {
     set bin 10000
     set margin 1000
     set boxes {}
+    foreach near $markers {
+        lassign $near x0 y0 x1 y1
+        for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+            for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} { dict lappend boxes "$x $y" $near }
+        }
+    }
     dict for {name net} $nets {
         if {[catch {$net getITerms} iterms]} continue
         foreach iterm $iterms {
@@ -438,19 +444,30 @@ foreach name [split [string trim [read $file]] \n] {
     if {$net ne "NULL"} { dict set changed_nets $name $net }
 }
 close $file
-set violations 0
+# The first route's markers, as boxes 1 um wider, whose nets the second route may rip up
 set file [open $reports/eco_freeze_routed_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $file]]
+set text [read $file]
 close $file
+set violations [regexp -all -line {^\s*violation type} $text]
+set markers {}
+foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    set units [$block getDbUnitsPerMicron]
+    lappend markers [lmap value [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] {
+        expr {round($value * $units)} }]
+}
+if {[llength $markers] != $violations} { error "eco_freeze: $violations markers but [llength $markers] boxes in the report" }
+set round_nets {}
 if {$worst < 0} {
     set states [cell_states]
     global_route -start_incremental
     repair_changed "post-route" $spef 10
     set round_nets [nets_of_changed_cells $states]
     global_route -end_incremental
-    set violations [route_nets $round_nets post-route]
 } else {
     puts "eco_freeze: no second repair, the routed block meets timing"
+}
+if {[dict size $round_nets] || $violations} {
+    set violations [route_nets $round_nets post-route $markers]
 }
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -234,7 +234,8 @@ and Python from Debian where missing.
 | `make ci` | the test command: function checks of both configurations, flow to placement, early sign-off, floorplan check |
 | `make function` | lock, design, bench and mutants through `signoff` |
 | `make eco-src eco-function` | release 1.2's patched copy under `build/eco/src`, and lock, design, bench, coverage and mutants of the ECO's configuration |
-| `make eco-flow eco-signoff` | the ECO on the final database (patched synthesis, `scripts/eco_diff.py`, `flow/stages/eco_freeze.tcl`), then views, sign-off and own scripts of its block |
+| `make eco-flow eco-signoff` | the ECO on the final database (patched synthesis, `scripts/eco_diff.py`, `flow/stages/eco_freeze.tcl` in two phases with `flow/stages/eco_extract.tcl` between them, picture of the changed region), then views, sign-off, own scripts and hand-off of its block (`flow/eco_block.mk`, in `build/eco/flow`) |
+| `make eco-diff-bad` | `scripts/eco_diff.py` with its first register pin's reconnection left out, where its own check must fail |
 | `make flow-place` | ORFS synthesis, then our floorplan, macro, pin, grid, scan-swap and placement stages |
 | `make flow-cts flow-stitch flow-repair flow-route flow-eco flow-clock flow-final` | clock trees, scan chains, repair, routing with repair on the global route, repair on extracted parasitics and routing again, clock leaf split and hold round on the routed block, final database and GDS |
 | `make flow-views` | hand-off views: abstract, late and early Liberty (SS, TT, FF) and SPEF per corner, SDC by mode, netlist, GDS |
