@@ -974,11 +974,12 @@ own size. Every signal net is then routed again from its guide: routing the
 changed nets alone among the kept wires of the others stopped in every trial
 on a reconnected row-buffer pin without an access point (``DRT-1231``). A
 second phase extracts the routed block and, if setup or hold misses,
-repairs the changed nets once more on that extraction and routes only the
-nets that this repair changed, among the others' wires: nets near the
-changes may be ripped up, port nets and all others are marked fixed while
-the detailed router runs (a port net ripped up near the changes lost its
-pin, ``DRT-0206``). Should the router stop, every net is routed again. Each extraction runs in a
+repairs the changed nets once more on that extraction, and every signal
+net is routed again. Routing only the nets that this repair changed, among
+the others' wires (nets near the changes and the first route's markers free
+to be ripped up, port nets and all others fixed), stopped twice on a port
+net near the changes that had lost its pin (``DRT-0206``), so it is left as
+an option (``ECO_ROUTE_POST=changed``). Each extraction runs in a
 session of its own (``flow/stages/eco_extract.tcl``), since extraction
 rewrites the wires in memory and drops the router's patches (the release's
 own rounds write their database before extracting for that reason). On

@@ -239,3 +239,15 @@ Incremental route, each trial by hand on run r12's database:
        among the others went from 234 markers to 6, then stopped on
        ``DRT-0206``: the port net ``ic_ptr_addr[13]``, free to be ripped up
        near the changes, lost its pin
+   * - 14
+     - ``make eco-flow`` at 0196258, second phase at b4d0b08 (6 and 8
+       threads): first phase routes every net; second phase routes its 9
+       changed nets with port nets fixed and the first route's markers
+       free to be ripped up
+     - first phase: 2 markers, setup -94.6 ps at SS on the routed
+       extraction (``redirect_history[0]``: the start ``NOR2x1`` ``_32799_``
+       drives 36.6 fF with 581 ps of slew, loaded by the new
+       ``eco_freeze_1``), hold +4.0 ps at FF; second repair +11.3 ps in
+       its own view; its route stopped on ``DRT-0206`` (``ic_ptr_addr[5]``
+       lost its pin although fixed), so the stage now routes every net in
+       its second phase too

@@ -434,9 +434,12 @@ if {$phase eq "edit"} {
 
 # Second phase. A second repair on the extracted wires of the first route: the first repair's placement
 # estimates missed long new branches on frozen nets (the run at 832c57f read 415 ps of slew on a start NOR2
-# loaded by a new AND3). Only what it changes is routed again (ECO_ROUTE=changed, the default here), among
-# the kept wires of all others.
-set route [expr {[info exists ::env(ECO_ROUTE_POST)] ? $::env(ECO_ROUTE_POST) : "changed"}]
+# loaded by a new AND3). Every signal net is then routed again from its guide (ECO_ROUTE_POST=all, the
+# default). ECO_ROUTE_POST=changed routes only the nets of the cells that this repair changed, among the kept
+# wires of the others; in both trials of it the router stopped on a port net near the changes that had lost
+# its pin (DRT-0206 on ic_ptr_addr[13], then on ic_ptr_addr[5] with port nets fixed), and a router that has
+# stopped once in a session left 158 markers when it routed every net again (runs/r13_eco_trials.rst).
+set route [expr {[info exists ::env(ECO_ROUTE_POST)] ? $::env(ECO_ROUTE_POST) : "all"}]
 set changed_nets {}
 set file [open $::env(FLOW_BUILD)/eco_changed_nets.txt]
 foreach name [split [string trim [read $file]] \n] {
