@@ -967,7 +967,9 @@ of an input port joins the output of the port's input buffer, the same
 signal, not the port's own net. The stage then repairs setup (with a 50 ps
 margin) and hold on the changed nets alone, every other cell and net being
 dont_touch, with the start's nets on their extracted wires and the new nets
-on placement estimates. The copied logic comes from synthesis without any
+on placement estimates (which leaves a start net that gained a new load on
+its old extraction: in run r14 a start NOR2 came out driving 36.6 fF where
+the repair saw its old wire). The copied logic comes from synthesis without any
 buffering, and one select of the 128 row-buffer bits was 317 ps late
 without this repair. A start cell that the repair widened goes back to its
 own size. Every signal net is then routed again from its guide: routing the
@@ -989,4 +991,8 @@ session it met 828,467 by a third of that pass, and a trial of this stage
 that extracted in the session of its edits found 8,231 untouched nets
 broken. ``signoff/keelung_bpu_freeze.toml``
 signs the result off with the same limits and a ``[frozen]`` table against
-release 1.1's final database.
+release 1.1's final database. In run r14 that sign-off found the ECO's
+netlist not equivalent to the patched synthesis (116 registers and 7 inputs
+of the local counter table; the workload fails on it), so the edits as the
+stage applies them do not yet reproduce what ``scripts/eco_diff.py``
+checked; the misses stand in ``signoff/pending``.

@@ -149,8 +149,8 @@ this file.
      - as r12
      - as r12
    * - ``r13_eco_trials``
-     - e210dcd to 832c57f on run 12's database
-     - release 1.2's table-freeze ECO: logic difference, seven trials of the ECO stage, two make runs; sign-off's frozen, slack and goals checks on the second
+     - e210dcd to 720acda on run 12's database
+     - release 1.2's table-freeze ECO: logic difference, fourteen trials of the ECO stage (seven in a second session, on the incremental route and extraction), two make runs; sign-off's frozen, slack and goals checks on the second
      - -41.1 (sign-off, SS)
      - -160.0 (flow view)
      - +4.1 FF (sign-off)
@@ -158,3 +158,13 @@ this file.
      - 2 router markers; DRC and LVS not run
      - not measured
      - 34,854 (34,597 + 379 - 122)
+   * - ``r14_signoff_1_2``
+     - fe12d02 (flow, stopped at 12_eco), 45cde7a (flow), 720acda (``make signoff``)
+     - clean clone: release 1.1 again (stages, sign-off, own checks, hand-off as run 12, SIGNOFF PASS, record 18 of 18), then the ECO in two phases and its sign-off, SIGNOFF FAIL (gatesim, equiv, rtl, power, ir fail; slack, goals open)
+     - release +15.0; ECO -42.1 (sign-off, SS)
+     - ECO -357.0 (flow view)
+     - ECO +3.2 FF (sign-off)
+     - not reported
+     - ECO 0 router markers; DRC, routing and LVS pass
+     - ECO 5,488
+     - ECO 34,861 (34,597 + 386 - 122)

@@ -251,3 +251,9 @@ Incremental route, each trial by hand on run r12's database:
        its own view; its route stopped on ``DRT-0206`` (``ic_ptr_addr[5]``
        lost its pin although fixed), so the stage now routes every net in
        its second phase too
+
+Run r14 (``runs/r14_signoff_1_2.rst``) ran the whole ECO sign-off for the
+first time. ``signoff run signoff/keelung_bpu_freeze.toml --only equiv -j
+4`` on the database of the make run at 832c57f (above) fails on the same
+130 points as run r14's ECO: the ECO's netlist has never been the patched
+design.

@@ -161,19 +161,29 @@ TT and FF, where the late model alone read up to 17.4 ps high at SS
 (`runs/r12_handoff_1_1_1.rst`).
 
 Release 1.2 (table-freeze mode, chooser code 3, as an ECO on release 1.1's
-routed database) is in progress and not signed off. Its specification and
-review are in `doc/`, its model, RTL, bench and run-list patches under
-`eco/`, and the ECO's configuration (`signoff/keelung_bpu_freeze.toml`) passes lock, design,
-bench, coverage and mutants in CI. `make eco-flow` at 832c57f on run r12's
-database routes the ECO with 2 router markers and no start cell moved.
-Sign-off's frozen check finds ports, pins, pin order, outline, clock tree and
-placement unchanged (379 cells added, 122 removed), but its slack check reads
-setup -41.1 ps at SS (hold +4.1 ps at FF), and every signal net was routed
-again (20,028 rerouted against a goal of 700), so it is not signed off
-(`runs/r13_eco_trials.rst`, open rows in `signoff/pending`). The rest of its
-sign-off, its views, own scripts and hand-off have not been run. `make signoff`
-runs the ECO and its sign-off after release 1.1's, and has not been run as a
-whole with them.
+routed database) is **not signed off**. Run r14 (`runs/r14_signoff_1_2.rst`)
+built release 1.1 again in a clean clone and then ran `make signoff` at
+720acda, which runs the ECO and its sign-off after the release's:
+
+- Release 1.1 repeated run r12 exactly: the same stage figures, SIGNOFF
+  PASS, `runs/signoff.csv` unchanged, and `signoff run --release` afterwards
+  SIGNOFF PASS with the record check's 18 items passed. The clean build had
+  first stopped at the release's first repair round, because the ECO's
+  makefile had taken the name of that round's command (fixed in 45cde7a), so
+  it is not one make invocation at one commit.
+- The ECO (`signoff/keelung_bpu_freeze.toml`): SIGNOFF FAIL. Its frozen
+  check passes (ports, pins, pin order, outline, clock tree and placement
+  kept; 386 cells added, 122 removed, none moved), as do DRC, LVS, routing,
+  bench, coverage and mutants, and its netlist passes scan shift,
+  four-state, SLVT share and BIST through the TAP; the release 1.2 hand-off
+  folder and the integrator's checks pass. But the ECO's layout is not the
+  patched design: equivalence fails at 116 registers and 7 inputs of the
+  local counter table (the same on the ECO of 832c57f), and the workload
+  fails on its netlist (220 mispredicts in the local-history loop), so power
+  and IR drop could not be measured. Setup misses by 42.1 ps at SS, and
+  every signal net was routed again (20,269 against a goal of 700). All
+  seven misses stand in `signoff/pending`; the cause of the netlist fault is
+  not traced yet.
 
 `make handoff` writes the integrator's folder (`build/flow/handoff`): GDS,
 abstract with the L on an OVERLAP layer, func-mode Liberty at SS, TT and FF
