@@ -949,15 +949,23 @@ logic comes out with the same structure. The script names every net by a hash
 of its cone back to registers, macros, ports and constants (buffers, drive
 strength, threshold voltage and the order of interchangeable pins aside), and
 by its values under 16,384 random patterns of those leaves. A register,
-macro or port pin changes when its hash differs and its values differ, or
-when ABC's ``cec`` cannot prove the two cones equal. Each changed pin is then
-traced back through both cones together: a frozen cell in the same place and
-of the same kind is kept and gets only the inputs that differ (a rewire),
-unless one of its loads must keep the old function, and other logic is copied
+macro or port pin changes when its hash differs and ABC's ``cec`` does not
+prove the two cones equal; values only sort out the plain differences
+first. Each changed pin is then traced back through both cones together: a
+frozen cell in the same place and of the same kind is kept and gets only
+the inputs that differ (a rewire), unless one of its loads must keep the old
+function; a patched net is served by a frozen net of the same structure, or
+of the same values once ``cec`` proves the two equal; other logic is copied
 from the patched netlist. The script applies the edits to the frozen netlist
 in memory and stops unless every register, macro and port pin then matches
-the patched netlist, by values and, for functions that the patterns rarely
-set or clear, by ``cec``.
+the patched netlist, by values and by ``cec`` wherever the structures
+differ. Up to run r14 the script took equal values on the patterns as
+equal functions wherever the patterns set and cleared a function often
+enough. Of the 116 registers on which run r14's ECO failed its equivalence
+check, 84 had inputs whose values matched on every pattern, so the script
+took them as unchanged without a proof; ``cec`` proves all 84 different
+(the other 32 changed by their values, and their new logic reused frozen
+nets matched the same way).
 
 ``flow/stages/eco_freeze.tcl`` applies the edits to the final database by
 name, removes the cells that drove only logic that the patch replaced,

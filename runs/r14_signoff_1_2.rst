@@ -111,11 +111,31 @@ checks its own edits against it, but the final netlist fails the workload
 and differs at the local counter table's write buffer, the line predictor's
 training registers and u_lct's address and write-enable inputs. ``signoff
 run --only equiv`` on the ECO database of 832c57f (run r13) lists the same
-130 points, so the fault came with the first version of the stage; its
-cause, somewhere between the edit list and its application by name in
-``eco_freeze.tcl``, is not traced yet. ``+test=freeze`` passes on the
-faulty netlist: the freeze bench cannot see a training path that is broken
-outside code 3.
+130 points, so the fault came with the first version of the ECO.
+
+Its cause is in ``scripts/eco_diff.py``. A probe run by hand (not
+committed) loaded both synthesized netlists with the script's own reader
+and, for each of the 116 registers that the equivalence check lists,
+compared structure, values on the script's 16,384 patterns, and ABC's
+``cec``: 32 registers' inputs differ in their values (the script changed
+them, but their new logic reused frozen nets matched by values alone), and
+84 have equal values on every pattern, which the script took as unchanged
+without a proof; ``cec`` proves all 84 different. The script now asks
+``cec`` wherever structures differ, both to call a pin unchanged and to
+reuse a frozen net found by its values, and in its final check. The ECO
+has not been run again with it in this run. Run by hand on the same two
+netlists (15 minutes, against 2 before)::
+
+    eco_diff: 298 register and macro pins change function, 799 new cells, 311 frozen cells rewired,
+      42 pins reconnected; frozen 31723 cells, patched 31915; ABC proved 1888 restructured pins equal
+      and 114 different, 101 frozen nets fit for reuse by their values and 242 not
+
+The ECO's goals (at most 400 cells added, 122 removed, 700 nets rerouted)
+were derived from the old difference of 361 new cells and no longer fit
+this one; they are left as they are until a run of the ECO uses it.
+
+``+test=freeze`` passes on the faulty netlist: the freeze bench cannot see
+a training path that is broken outside code 3.
 
 The block's own scripts on the ECO's netlist pass: scan shift through all
 16 chains (2,570 bits over 559 shift cycles), four-state (0 unknown

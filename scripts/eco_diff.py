@@ -6,7 +6,8 @@ Both netlists come from the same synthesis script, which maps without ABC, so lo
 not reach comes out with the same structure. Every net is named by a hash of its cone back to registers,
 macros, ports and constants. A net of the patched netlist whose hash the frozen netlist also has is an
 existing net; the others are driven by new cells. A register, macro or output port pin whose hash differs
-between the two netlists is reconnected. PATCH.tcl holds the edits for flow/stages/eco_freeze.tcl.
+between the two netlists, and whose cone ABC's cec does not prove equal, is reconnected. PATCH.tcl holds the
+edits for flow/stages/eco_freeze.tcl.
 
 ECO_DIFF_SPOIL=1 leaves out the first register pin's reconnection before the script checks its own edits, so
 that the check must fail (make eco-diff-bad).
@@ -24,9 +25,10 @@ import tempfile
 
 sys.setrecursionlimit(100000)
 
-# Random patterns on every register, macro and port output, the same in both netlists. A function that is
-# true or false on fewer than RARE of them is not matched by its values alone, since a change that only
-# acts in a rare case could hide there; such logic is matched by structure or copied.
+# Random patterns on every register, macro and port output, the same in both netlists. Values only point
+# at a candidate: two cones of different structure are the same function only when ABC's cec proves it (a
+# difference can hide in cases that the patterns never set, as in run r14). A function that is true or
+# false on fewer than RARE patterns is not even a candidate.
 PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 RARE = 64
@@ -386,9 +388,19 @@ def main(arguments):
         if patched.hash(net) in by_structure:
             return by_structure[patched.hash(net)]
         value = patched.signature(net, leaves)
-        return by_value.get(value) if rich(value) else None
+        candidate = by_value.get(value) if rich(value) else None
+        if candidate is None:
+            return None
+        # Equal values on the patterns are a hint, not a proof: in run r14, 84 register inputs whose values
+        # matched on all 16,384 patterns were taken as unchanged, ABC's cec proves all 84 different, and the
+        # ECO's netlist failed its equivalence check.
+        if net not in reuse_proved:
+            reuse_proved[net] = proved_equal(frozen, candidate, patched, net, work)
+            proofs["reused" if reuse_proved[net] else "not reused"] += 1
+        return candidate if reuse_proved[net] else None
 
-    proofs = {"equal": 0, "different": 0}
+    proofs = {"equal": 0, "different": 0, "reused": 0, "not reused": 0}
+    reuse_proved = {}
     work = tempfile.mkdtemp(prefix="eco_diff_")
 
     def unchanged(point):
@@ -398,8 +410,6 @@ def main(arguments):
         value = patched.signature(net, leaves)
         if value != frozen.signature(frozen_net, leaves):
             return False
-        if rich(value):
-            return True
         equal = proved_equal(frozen, frozen_net, patched, net, work)
         proofs["equal" if equal else "different"] += 1
         return equal
@@ -539,8 +549,7 @@ def main(arguments):
         result_net = result_points[point][0]
         if result.signature(result_net, leaves) != value:
             raise SystemExit(f"eco_diff: the edited netlist differs from the patched one at {name}/{point[1]}")
-        if not rich(value) and result.hash(result_net) != patched.hash(net) \
-                and not proved_equal(result, result_net, patched, net, work):
+        if result.hash(result_net) != patched.hash(net) and not proved_equal(result, result_net, patched, net, work):
             raise SystemExit(f"eco_diff: the edited netlist is not proved equal to the patched one at {name}/{point[1]}")
 
     lines = ["# Written by scripts/eco_diff.py: the logic difference as edits of the routed database",
@@ -603,7 +612,8 @@ def main(arguments):
         json.dump(report, file, indent=1)
     print(f"eco_diff: {len(changed)} register and macro pins change function, {len(new_cells)} new cells, "
           f"{len(rewires)} frozen cells rewired, {len(reconnections)} pins reconnected; frozen {len(frozen.instances)} cells, patched {len(patched.instances)}; "
-          f"ABC proved {proofs['equal']} restructured pins equal and {proofs['different']} different")
+          f"ABC proved {proofs['equal']} restructured pins equal and {proofs['different']} different, "
+          f"{proofs['reused']} frozen nets fit for reuse by their values and {proofs['not reused']} not")
     return 0
 
 

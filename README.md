@@ -180,10 +180,13 @@ built release 1.1 again in a clean clone and then ran `make signoff` at
   patched design: equivalence fails at 116 registers and 7 inputs of the
   local counter table (the same on the ECO of 832c57f), and the workload
   fails on its netlist (220 mispredicts in the local-history loop), so power
-  and IR drop could not be measured. Setup misses by 42.1 ps at SS, and
-  every signal net was routed again (20,269 against a goal of 700). All
-  seven misses stand in `signoff/pending`; the cause of the netlist fault is
-  not traced yet.
+  and IR drop could not be measured. The cause is in `scripts/eco_diff.py`:
+  it took restructured functions as equal when their values matched on its
+  random patterns, and ABC's `cec` proves 84 of the 116 failing register
+  inputs different. The script now asks `cec` wherever structures differ;
+  the ECO has not been run again with it. Setup misses by 42.1 ps at SS,
+  and every signal net was routed again (20,269 against a goal of 700). All
+  seven misses stand in `signoff/pending`.
 
 `make handoff` writes the integrator's folder (`build/flow/handoff`): GDS,
 abstract with the L on an OVERLAP layer, func-mode Liberty at SS, TT and FF
@@ -191,12 +194,14 @@ abstract with the L on an OVERLAP layer, func-mode Liberty at SS, TT and FF
 description of the chains, the TAP and BIST, each listed with its writer and
 sha256 in `keelung_bpu_manifest.tsv`. `doc/integration.rst` and
 `doc/test.rst` describe it. `make signoff` rebuilds the release from a clean
-checkout.
+checkout (run r14; from e210dcd to fe12d02 it stopped at the first repair
+round, see there).
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of df295fe with an empty
-HOME in 7 minutes.
+`make ci` (what CI runs) passed from a clean clone of 12711c3 with an empty
+HOME in 7 minutes (later commits change `scripts/eco_diff.py`, which CI does
+not run, and documents).
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
