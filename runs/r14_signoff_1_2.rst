@@ -134,6 +134,26 @@ The ECO's goals (at most 400 cells added, 122 removed, 700 nets rerouted)
 were derived from the old difference of 361 new cells and no longer fit
 this one; they are left as they are until a run of the ECO uses it.
 
+That patch through the first phase of the stage up to placement, by hand
+(``ECO_PHASE=edit ECO_ROUTE=none``, 8 threads, on this run's release
+database and its extraction)::
+
+    eco_freeze: 799 cells and 497 pins from the patch
+    eco_freeze: 699 cells removed that drove nothing any more
+    eco_freeze: edited       slow setup    -81.9 ps  tns     -364.8 ps  hold     6.6 ps
+    eco_freeze: edited repaired slow setup    -38.6 ps  tns     -216.7 ps  hold     6.6 ps
+    eco_freeze: edited: 6 start cells back to their own size
+
+``signoff run --only equiv`` with a copy of the ECO's configuration whose
+``flow`` folder held that placed database as ``final.odb`` next to the same
+patched synthesis::
+
+    PASS  equiv        6 of 6 items passed, 28 s
+
+So the edits, once the script proves what it matches, make the patched
+design. Routing, the second repair and the rest of sign-off have not been
+run on it.
+
 ``+test=freeze`` passes on the faulty netlist: the freeze bench cannot see
 a training path that is broken outside code 3.
 

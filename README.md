@@ -183,8 +183,10 @@ built release 1.1 again in a clean clone and then ran `make signoff` at
   and IR drop could not be measured. The cause is in `scripts/eco_diff.py`:
   it took restructured functions as equal when their values matched on its
   random patterns, and ABC's `cec` proves 84 of the 116 failing register
-  inputs different. The script now asks `cec` wherever structures differ;
-  the ECO has not been run again with it. Setup misses by 42.1 ps at SS,
+  inputs different. The script now asks `cec` wherever structures differ
+  (298 changed pins, 799 new cells), and its edits, placed by the stage,
+  pass the equivalence check 6 of 6; the ECO has not been routed and signed
+  off with them. Setup misses by 42.1 ps at SS,
   and every signal net was routed again (20,269 against a goal of 700). All
   seven misses stand in `signoff/pending`.
 
