@@ -152,7 +152,8 @@ patched synthesis::
 
 So the edits, once the script proves what it matches, make the patched
 design. Routing, the second repair and the rest of sign-off have not been
-run on it.
+run on it. ``make eco-diff-bad`` with the changed script (dfee000, in the
+same clone) failed as planted, 13 minutes.
 
 ``+test=freeze`` passes on the faulty netlist: the freeze bench cannot see
 a training path that is broken outside code 3.

@@ -175,10 +175,13 @@ built release 1.1 again in a clean clone and then ran `make signoff` at
   check passes (ports, pins, pin order, outline, clock tree and placement
   kept; 386 cells added, 122 removed, none moved), as do DRC, LVS, routing,
   bench, coverage and mutants, and its netlist passes scan shift,
-  four-state, SLVT share and BIST through the TAP; the release 1.2 hand-off
-  folder and the integrator's checks pass. But the ECO's layout is not the
-  patched design: equivalence fails at 116 registers and 7 inputs of the
-  local counter table (the same on the ECO of 832c57f), and the workload
+  four-state, SLVT share and BIST through the TAP; a release 1.2 hand-off
+  folder written from it passes the integrator's checks. The floorplan check
+  reads 61.1% utilization on the placed ECO (53 to 61%) and then stops on
+  the routed wires, which it cannot read. And the ECO's layout is not the
+  patched design: equivalence fails at 116 registers (the local counter
+  table's write buffer, the line predictor's training registers) and 7
+  inputs of the local counter table (the same on the ECO of 832c57f), and the workload
   fails on its netlist (220 mispredicts in the local-history loop), so power
   and IR drop could not be measured. The cause is in `scripts/eco_diff.py`:
   it took restructured functions as equal when their values matched on its
