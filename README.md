@@ -204,9 +204,8 @@ round, see there).
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of 12711c3 with an empty
-HOME in 7 minutes (later commits change `scripts/eco_diff.py`, which CI does
-not run, and documents).
+`make ci` (what CI runs) passed from a clean clone of 79fcae2 with an empty
+HOME in 7 minutes.
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
