@@ -10,14 +10,13 @@ all: flow-place
 include flow/flow.mk
 include flow/views.mk
 include flow/handoff.mk
-include flow/eco.mk
 include scripts/checks.mk
 
-# Run-time macro view for power and sign-off
-views: build/views/fakeregfile_128x64.lib
-build/views/fakeregfile_128x64.lib: scripts/macro_power_view.py
-	@mkdir -p $(@D)
-	python3 scripts/macro_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+# Run-time views of the register-file macro at SS, TT and FF, scaled from the kit's typical view as the kit's
+# own cells scale (scripts/macro_views.py; factors in build/views/macro_scale.txt)
+views: $(MACRO_VIEWS)
+$(MACRO_VIEWS) &: scripts/macro_views.py
+	python3 scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM build/views
 
 # Generated bench inputs (committed; this target remakes them)
 cases:
@@ -32,17 +31,15 @@ early: views $(FLOW_DB)/7_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DB)/7_place.odb --out $(SIGNOFF_OUT)/early
 
 # What CI runs on every landing
-ci: function eco-function flow-place early flow-check
+ci: function flow-place early flow-check
 
-# Every result from a clean checkout to GDS, then the sign-off command and the own checks, and the same for the
-# table-freeze ECO on the final database. It takes hours, so CI leaves it out. Every step runs, and the target
-# fails if any of them failed.
+# Every result from a clean checkout to GDS, then the sign-off command and the own checks. It takes hours, so CI
+# leaves it out. Every step runs, and the target fails if any of them failed.
 signoff: views flow-final flow-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) -k flow-check flow-scan-check checks checks-bad handoff handoff-place handoff-place-bad \
 		handoff-test handoff-test-bad handoff-lib-check handoff-lib-check-bad || status=1; \
-	$(MAKE) eco-flow eco-signoff || status=1; \
 	exit $$status
 
 # Reports on a finished run: hold buffers by class and repair round, the workload's macro accesses, and

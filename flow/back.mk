@@ -103,7 +103,7 @@ $(FLOW_DB)/12_clock.odb: $(FLOW_STAMPS)/clock.sha
 	$(call mode_timing,12_clock)
 
 # A round with nothing to repair writes no extraction of its own: its input's then stands.
-$(FLOW_DB)/12_clock_hold.odb: $(FLOW_STAMPS)/clock_hold.sha | build/views/fakeregfile_128x64.lib
+$(FLOW_DB)/12_clock_hold.odb: $(FLOW_STAMPS)/clock_hold.sha | $(MACRO_VIEWS)
 	rm -f $(FLOW_BUILD)/12_clock_hold_after.spef
 	FLOW_ECO_IN=12_clock FLOW_ECO_OUT=12_clock_hold FLOW_ECO_MODE=flow FLOW_ECO_SETUP=0 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
 		> $(FLOW_LOGS)/12_clock_hold.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_clock_hold.log | tail -20; rm -f $@; exit 1)

@@ -12,7 +12,7 @@ export VERILOG_FILES = $(FLOW_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(KEELUNG_ROOT)/flow/sdc/keelung_bpu_flow.sdc
 
-# Macros
+# Macros (synthesis reads only the macro's pins from the kit's view; every timing stage reads make views')
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,5 +1,7 @@
 # Table-freeze ECO of release 1.1 (release 1.2): the frozen RTL, bench and model with the patches under eco/,
-# as a copy under build/, and the bench, coverage and mutants of that copy through its own configuration
+# as a copy under build/, and the bench, coverage and mutants of that copy through its own configuration.
+# It edits release 1.1's routed database, which the current layout replaces, so the Makefile no longer
+# includes it: it runs at commit b1dea31 (README, Releases).
 
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src

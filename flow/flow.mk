@@ -8,6 +8,7 @@ FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_THREADS ?= 4
+MACRO_VIEWS = $(foreach corner,SS TT FF,build/views/fakeregfile_128x64_$(corner).lib)
 
 ORFS_WORK = $(abspath $(FLOW_BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/keelung_bpu/base
@@ -54,8 +55,8 @@ $(FLOW_STAMPS)/pdn.sha: $(FLOW_DB)/4_pins.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/pins.sha flow/stages/pdn.tcl)
 $(FLOW_STAMPS)/scan.sha: $(FLOW_DB)/5_pdn.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/pdn.sha flow/stages/scan_swap.tcl)
-$(FLOW_STAMPS)/place.sha: $(FLOW_DB)/6_scan.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/scan.sha flow/stages/place.tcl flow/stages/libs.tcl flow/stages/timing.tcl flow/stages/image.py $(wildcard flow/sdc/*.sdc))
+$(FLOW_STAMPS)/place.sha: $(FLOW_DB)/6_scan.odb $(MACRO_VIEWS) FORCE
+	$(call stamp,$(FLOW_STAMPS)/scan.sha $(MACRO_VIEWS) flow/stages/place.tcl flow/stages/libs.tcl flow/stages/timing.tcl flow/stages/image.py $(wildcard flow/sdc/*.sdc))
 
 $(FLOW_DB)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	$(OPENROAD_RUN) flow/stages/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_floorplan.log; exit 1)

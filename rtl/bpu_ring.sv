@@ -32,6 +32,7 @@ module bpu_ring
   logic [MEM_COUNT-1:0]   fail_held;
   logic                   pending;
   logic                   reset_seen;
+  logic [MODE_BITS-1:0]   mode_view;
 
   // status from the core
   bpu_sync u_acknowledge_sync (
@@ -59,17 +60,17 @@ module bpu_ring
   );
 
   // The fail bits are stable from before done rises until the next run
-  // ends, so they are taken once, on the rising edge of the synchronized done.
+  // ends, so they are taken on the rising edge of the synchronized done, and
+  // again on every edge of a ring reset. done_seen is a status bit that
+  // follows the synchronized done on every edge, through a reset too, so a
+  // capture on the first edge after a reset reads done and the fail bits
+  // together, as the TAP status gives them.
   always_ff @(posedge ring_clk) begin
-    if (reset) begin
-      done_seen <= 1'b0;
-    end else begin
-      done_seen <= done_sync;
-    end
+    done_seen <= done_sync;
   end
 
   always_ff @(posedge ring_clk) begin
-    if (done_sync && !done_seen) begin
+    if (done_sync && (!done_seen || reset)) begin
       fail_held <= bist_fail;
     end
   end
@@ -88,7 +89,7 @@ module bpu_ring
     if (reset) begin
       chain <= '0;
     end else if (ring_capture) begin
-      chain <= {status, mode};
+      chain <= {status, mode_view};
     end else if (ring_shift) begin
       chain <= {ring_in, chain[RING_BITS-1:1]};
     end
@@ -113,6 +114,9 @@ module bpu_ring
   always_ff @(posedge ring_clk) begin
     reset_seen <= reset;
   end
+
+  // A capture on the edge that clears the register reads it as cleared.
+  assign mode_view = (reset_seen && !pending) ? '0 : mode;
 
   always_ff @(posedge ring_clk) begin
     if (!reset && ring_update && !pending) begin

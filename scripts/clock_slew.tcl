@@ -10,14 +10,14 @@ set corner $::env(SLEW_CORNER)
 set mode $::env(SLEW_MODE)
 if {$corner ni {SS TT FF}} { error "clock_slew: corner $corner is not SS, TT or FF" }
 
-# Cells of the corner and the macro's typical view, as sign-off reads them
+# Cells and the macro's view of the corner, as sign-off reads them
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {L R SL} {
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
     }
 }
-read_liberty build/views/fakeregfile_128x64.lib
+read_liberty build/views/fakeregfile_128x64_${corner}.lib
 read_db $::env(SLEW_ODB)
 read_spef $::env(SLEW_SPEF)
 set ::clock_tree_built 1

@@ -42,7 +42,7 @@ if {$side eq "block"} {
             read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_[dict get {slow SS typical TT fast FF} $corner]_nldm_$release
         }
     }
-    read_liberty $lib_dir/fakeregfile_128x64.lib
+    read_liberty build/views/fakeregfile_128x64_[dict get {slow SS typical TT fast FF} $corner].lib
     read_verilog $handoff/$design.v
     link_design $design
     read_spef $handoff/${design}_$corner.spef

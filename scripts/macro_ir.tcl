@@ -44,7 +44,7 @@ foreach vt {R L SL} {
         read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*] 0]
     }
 }
-read_liberty build/views/fakeregfile_128x64.lib
+read_liberty build/views/fakeregfile_128x64_TT.lib
 read_db $odb
 read_spef $spef
 

@@ -14,12 +14,13 @@ name = "bist"
 sdc = ["flow/sdc/keelung_bpu_bist.sdc"]
 
 # Register-file macros, with our own model: the kit's has the wrong ports
-# The view has the kit's timing (typical only) without internal and leakage
-# power, since the limits count each macro at 1.5 mW (make views).
+# The kit's view is typical only; make views scales it to SS and FF as the kit's
+# own cells scale (scripts/macro_views.py), and drops internal and leakage
+# power, since the limits count each macro at 1.5 mW.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
-lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
+lib = { slow = "build/views/fakeregfile_128x64_SS.lib", typical = "build/views/fakeregfile_128x64_TT.lib", fast = "build/views/fakeregfile_128x64_FF.lib" }
 
 # Bumps: the power grid stage writes their feed points on M9, and the committed copy must match the build
 [[rebuilt]]

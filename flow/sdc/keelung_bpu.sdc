@@ -23,9 +23,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register-file macro has a typical view only, so it gets twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The register-file macro's views at SS and FF are the kit's typical view scaled as the kit's own cells
+# scale between corners, with 5% added to its setup and hold checks (scripts/macro_views.py), so its
+# delays take the cells' derate above.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

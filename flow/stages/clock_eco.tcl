@@ -14,14 +14,14 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 set limit 55.0
 
-# Typical cells and the macro's typical view, one corner as sign-off reads it
+# Typical cells and the macro's TT view, one corner as sign-off reads it
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {L R SL} {
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_TT_nldm_$release
     }
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty build/views/fakeregfile_128x64_TT.lib
 read_db $::env(FLOW_DB)/12_eco_last.odb
 set block [ord::get_db_block]
 source flow/stages/route_layers.tcl

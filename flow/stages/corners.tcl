@@ -1,4 +1,4 @@
-# Slow and fast corner views: LVT, RVT and SLVT cells, and the macro's typical view in both
+# Slow and fast corner views: LVT, RVT and SLVT cells, and the macro's SS and FF views (make views)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
@@ -9,16 +9,9 @@ foreach {corner tag} {slow SS fast FF} {
     }
 }
 
-# OpenSTA reads a library name once, so the fast corner gets a run-time copy of the macro view under another name.
-read_liberty -corner slow $lib_dir/fakeregfile_128x64.lib
-set source [open $lib_dir/fakeregfile_128x64.lib]
-set text [read $source]
-close $source
-set fast_view $::env(FLOW_BUILD)/fakeregfile_128x64_fast.lib
-set copy [open $fast_view w]
-puts -nonewline $copy [regsub {library\s*\(\s*fakeregfile_128x64\s*\)} $text {library (fakeregfile_128x64_fast)}]
-close $copy
-read_liberty -corner fast $fast_view
+# Each view has a library name of its own, since OpenSTA reads a library name once.
+read_liberty -corner slow build/views/fakeregfile_128x64_SS.lib
+read_liberty -corner fast build/views/fakeregfile_128x64_FF.lib
 
 # Worst setup, total negative and worst hold slack at both corners, one line each; returns the worst of
 # hold and, unless told otherwise, setup

@@ -7,7 +7,7 @@ set view $::env(FLOW_VIEW)
 
 # Libraries of one corner
 # A session loads one corner only, because with both loaded write_timing_model gives the fast model the
-# slow clock-to-output delays. The macro has a typical view only, which every corner uses.
+# slow clock-to-output delays. The macro's view of the corner comes from make views.
 proc read_corner {corner} {
     set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     set tag [dict get {slow SS typical TT fast FF} $corner]
@@ -16,7 +16,7 @@ proc read_corner {corner} {
             read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
         }
     }
-    read_liberty $lib_dir/fakeregfile_128x64.lib
+    read_liberty build/views/fakeregfile_128x64_$tag.lib
 }
 
 # Rectangles (x0 y0 x1 y1, um) that cover the boxes less the holes, found column by column between the
