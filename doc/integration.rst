@@ -247,14 +247,15 @@ synchronizers have no reset. After that each reset may be used alone.
      - after release
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - the clear pass runs, and ``rt_ready`` rises on the 131st rising
+     - the clear pass runs, and ``rt_ready`` rises on the 132nd rising
        ``clk`` edge
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles and 4 ``clk`` cycles
      - ring commands are taken from the third rising ``ring_clk`` edge
    * - ``trst_n``
      - 20 ns, whether or not ``tck`` runs
-     - the TAP is in Test-Logic-Reset with IDCODE selected
+     - the TAP is in Test-Logic-Reset with IDCODE selected; ``trst_n`` rises
+       while ``tms`` is high
 
 The block releases its resets through its own synchronizers, so the
 constraints drop hold from the reset ports and bound them to one period of

@@ -321,6 +321,9 @@ commit with any other tag is a protocol error. A commit with no entry
 allocated is ignored. A commit may come as early as the cycle after the last
 resolution of its entry.
 The commit frees the entry and updates the tables (see the plan, "Update").
+A commit in cycle c writes its counters and the line-predictor pointer at the
+end of cycle c + 3, a counter write later while it waits in its buffer. A
+bad-way clear is written at the end of the cycle after the bad way's F3.
 
 A retire flush drops every allocated entry and every block in flight, restores
 the global history from the last committed block, and redirects fetch to the
@@ -413,11 +416,13 @@ Requests that meet
      - The redirect pointer replaces the stalled pointer on the port, with
        ``ic_ptr_restart`` set. The replaced pointer is never taken.
    * - a read and a write of one macro row in one cycle
-     - Never reaches a macro. A counter write that meets a lookup read of its
-       row waits in a two-entry buffer of its table until the row is not
-       being read, so the read sees the value from before the write. A commit
-       whose counter write finds that buffer full loses the update (the
-       prediction tables only). A line-predictor write to a row that the loop
+     - Never reaches a macro. Every counter write enters its table's
+       two-entry buffer, and the buffer writes its entries in order, the
+       oldest in the first cycle after its arrival in which no lookup or
+       re-read reads its row, so the read sees the value from before the
+       write. A commit whose counter write arrives while two writes wait and
+       the oldest is held loses the update (the prediction tables only). A
+       line-predictor write to a row that the loop
        is about to read goes ahead, and that bank's read is skipped. When the
        next pointer needs that bank, the port is idle for one cycle and the
        row is read again.
@@ -428,7 +433,9 @@ Requests that meet
    * - queue full, and one entry free
      - A pointer is presented only if the free entries outnumber the blocks
        in flight, so no valid entry is ever overwritten. With one entry free
-       and one block in flight the port is idle.
+       and one block in flight the port is idle. A redirect pointer also
+       waits off the port while no queue entry is free, and goes out once a
+       commit frees one. The redirect latencies hold when an entry is free.
    * - BIST start while the predictor runs
      - BIST takes the macros at once. The predictor drops every entry and
        every block in flight and holds ``rt_ready`` low. BIST leaves every

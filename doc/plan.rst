@@ -61,7 +61,11 @@ its way is known (see "Wayless pointers").
 The loop presents a pointer only while fewer than four blocks are in flight
 (taken, not yet through F3) and the queue has a free entry for every block in
 flight and for the new one. Both counts come from registers, so neither is on
-the loop's critical path.
+the loop's critical path. Both are counted in the cycle in which the
+successor is chosen: the blocks in flight at its start, with the pointer on
+the port counted as taken and a block at F3 in that cycle as gone. A successor
+that a limit holds back is chosen in that cycle and waits in the pointer
+register, and later writes to its block's row do not change it.
 
 Next-fetch loop
 ---------------
@@ -86,7 +90,8 @@ read address and pointer register. The redirect mux chooses, in this order:
 
 Every source but the last comes from a register beside the mux. Redirect
 pointers carry the full block address, set ``ic_ptr_restart``, and have no
-way. The redirect's entry slot (target bits 4:2) is kept with the block.
+way. A redirect pointer also waits off the port while no queue entry is free,
+and goes out once a commit frees one. The redirect's entry slot (target bits 4:2) is kept with the block.
 
 A sequential pointer names ``sf`` + 1 of the block before it. From fetch block
 0 to 1 of one line it keeps the block's way; into a new line it has no way.
@@ -267,7 +272,9 @@ block that is read while an older block with the same index is still between
 F1 and its write, or has its write held, takes that block's new history
 instead of the macro's (bypass), so a one-block loop sees every instance. An
 execute redirect writes the mispredicted block's history back as
-``{E.local[14:0], b}``. Other wrong-path histories are not repaired. In
+``{E.local[14:0], b}``. No dropped block writes that entry after the repair.
+Whether a block dropped in its F3 cycle writes its own speculative history is
+free. Other wrong-path histories are not repaired. In
 chooser mode 3 neither write is made and neither bypass applies, so F1 always
 reads the macro (see *Keelung-BPU test and control*, "Frozen tables").
 
@@ -360,7 +367,8 @@ mispredicted, otherwise the predicted exit (not taken when dropped). Then:
   the outcome, saturating at 0 and 3, and, when ``L[1]`` and ``G[1]`` differ,
   moves ``C`` one step toward the one that was right. ``L`` and ``G`` are
   written by masked write at ``fold(E.local)`` and ``hash(E.history, E.sf)``
-  whenever a slot is trained, and ``C`` only when it moves.
+  whenever a slot is trained, and ``C`` whenever ``L[1]`` and ``G[1]``
+  differ, even where the step saturates.
 * Line predictor. E is the successor of the block committed before it
   (``last``), and its block ``{sf, way}`` trains ``last``'s pointer. When
   ``last``'s predicted next ``sf`` matches E's ``sf``, the pointer is written
@@ -373,7 +381,8 @@ mispredicted, otherwise the predicted exit (not taken when dropped). Then:
   retire flush without the refetch cause came between them.
 * After a retire flush with the refetch cause, the first commit (the flush
   target's block) replaces ``last``'s pointer with its own ``sf`` and way,
-  valid, hysteresis 1, whatever the hysteresis was.
+  valid, hysteresis 1, whatever the hysteresis was. When several retire
+  flushes come before a commit, the last one decides.
 * ``last`` becomes E, and the head moves on.
 
 So a pointer is replaced only after its hysteresis runs down, and fall-through
@@ -396,9 +405,10 @@ nothing. At that F3 the predictor:
 
 #. clears the valid bit of k's line-predictor pointer (k is the last
    allocated entry; a bad way that meets a redirect is dropped with the
-   block);
+   block, and whether k's pointer is still cleared then is free);
 #. sets exit dropped in k's status, so k's predicted taken exit counts as not
-   taken from then on;
+   taken from then on (a resolution in the cycle of this F3 already sees the
+   exit dropped, and a commit in that cycle trains as if it were not);
 #. redirects fetch to the instruction after k's exit slot ``ps``: k's address
    with entry slot ``ps + 1``, or block ``k + 1`` with entry slot 0 when
    ``ps`` is 7 or k's exit is not taken;
@@ -455,6 +465,8 @@ Latencies
      - 3
    * - wayless pointer taken to successor on the port (return in 2)
      - 4
+
+The redirect latencies hold when a queue entry is free.
 
 Size
 ----

@@ -166,6 +166,9 @@ same ``hold``.
      - 774
    * - ``done`` rises until the TAP status shows it
      - 3 ``tck`` rising edges
+   * - ``hold`` rises or falls until ``rt_ready`` follows
+     - 1 rising edge (it falls on the edge after ``hold`` rises and rises on
+       the edge after ``hold`` falls)
 
 A run is started only by a rising BIST request from the TAP (see Crossings).
 It is accepted while the controller is idle, finished or in the clear pass,
@@ -630,7 +633,7 @@ any reset ends.
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, lowers the
        BIST request and drives ``tdo`` low. A BIST run in progress continues
        to its end, and no run starts. The BIST status is read again from the
-       core.
+       core. ``trst_n`` rises while ``tms`` is high.
 
 The ring's mode register is held during a ring reset and cleared only as the
 reset ends. A core that saw the request just before the reset may still be

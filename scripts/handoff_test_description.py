@@ -326,7 +326,7 @@ def main(arguments):
         "ports": {"tck": "tck", "tms": "tms", "tdi": "tdi", "tdo": "tdo", "trst_n": "trst_n"},
         "tck_mhz": TCK_MHZ,
         "reset": "trst_n low for 20 ns, or five tck cycles with tms high; the TAP is then in Test-Logic-Reset "
-                 "with IDCODE selected",
+                 "with IDCODE selected. trst_n rises while tms is high",
         "shift_order": "least significant bit first, tdi toward tdo",
         "tdo": "changes on the falling tck edge and is driven low outside Shift-IR and Shift-DR",
         "ir_length": ir_length,

@@ -81,4 +81,4 @@ reason = "asynchronous resets, each released through its own reset synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 TRST is an asynchronous reset of the TAP flops; it is released while TMS holds Test-Logic-Reset, so no TAP flop changes state at release"
+reason = "IEEE 1149.1 TRST, an asynchronous reset of the TAP's state, instruction, BIST request, tdo and done flops. trst_n rises while tms is high, so on the first tck edge the state flops stay in Test-Logic-Reset and the instruction, request and tdo flops load their reset values again, and none of them changes. done_seen is a status bit that is loaded again from its synchronizer on every tck edge and is read only in Capture-DR, several edges after the release"
