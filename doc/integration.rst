@@ -439,9 +439,10 @@ IDCODE, and passes only when each fails for that reason.
 Estimates
 ---------
 
-The register-file macro has a typical view only. Every corner's model uses it
-under a 10% derate in the block's constraints, so all paths through the
-macros, and the figures built on them, are estimates. The models themselves
+The register-file macro has a typical view only. The SS and FF models use it
+scaled as the kit's own cells scale between corners (SS read 339 ps, FF 149
+ps; the plan's Macro timing section gives the derivation), so all paths
+through the macros, and the figures built on them, are estimates. The models themselves
 carry no OCV derate; ``write_timing_model`` leaves the constraints' 5% derate
 out, so the parent applies its own to the block's instance. The kit's
 extraction rules have one RC corner, so the three SPEF files hold the same

@@ -190,6 +190,53 @@ are zero: the line predictor is empty, every counter is 0, and every local
 history is 0. The clear pass that does this after reset takes 128 cycles (see
 *Keelung-BPU test and control*), and ``rt_ready`` rises after it.
 
+Macro timing
+^^^^^^^^^^^^
+
+The kit has a typical view of the macro only: read data 218 ps after
+``rclk``, and 50 ps of setup and hold on every input. We scale it to SS and FF
+as the kit's own cells scale (``make views``). For each reference cell, every
+entry of its delay and transition tables at SS and at FF is divided by the
+same entry at TT, and the median of those ratios is taken. The macro gets the
+largest median at SS and the smallest at FF. The reference cells include the
+kit's SRAM-threshold cells, since a register-file array is built of such
+devices, and they scale furthest.
+
+.. list-table:: Median delay ratio to TT (``build/views/macro_scale.txt``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - reference cell
+     - SS
+     - FF
+   * - BUFx2, SRAM threshold
+     - 1.501
+     - 0.703
+   * - DFFHQNx1, SRAM threshold
+     - 1.553
+     - 0.685
+   * - BUFx2, LVT
+     - 1.392
+     - 0.756
+   * - NAND2xp5, RVT
+     - 1.398
+     - 0.736
+   * - DFFHQNx1, LVT
+     - 1.432
+     - 0.739
+   * - DFFHQNx1, SLVT
+     - 1.387
+     - 0.767
+
+So the SS view reads in 339 ps (x1.553, transitions x1.660) and the FF view
+in 149 ps (x0.685, transitions x0.666). Setup and hold scale by the same
+factor at SS, and setup at FF. The hold requirement at FF is not reduced,
+because the kit's flop hold tables cross zero and do not scale as one figure.
+Every check then gets 5% more for OCV, and the constraints derate the macro's
+delays by 5% like the cells', so a read at SS is timed at 356 ps and its
+setup at 82 ps. Every figure through a macro rests on this scaled typical
+view and is an estimate.
+
 Direction lookup
 ----------------
 
