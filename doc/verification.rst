@@ -100,22 +100,34 @@ Runs
      - IDCODE, BYPASS, ring write and read-back, BIST through the TAP in
        mid-traffic, pass on every macro within 5,000 cycles
    * - ``+test=bist_fault``
-     - a planted stuck bit in ``u_lct``; fail on that macro only
+     - a planted stuck bit in ``u_lct``; fail on that macro only, in the
+       ring's first capture that can show done and in a capture on the
+       third ring edge after a ring reset held over done
    * - ``+test=resets +seed=1``
      - each reset alone and all together at minimum length, mid-traffic,
        first-cycle accesses, R8
    * - ``+test=reset_sweep``
-     - resets in each cycle of a mode transfer, a BIST start and a BIST done
+     - resets in each cycle of a mode transfer, a BIST start and a BIST done;
+       then captures on the third and fourth ring edges after a ring reset,
+       over mode ``101`` (read ``000``, core mode kept) and over a passed BIST
+       run (done and pass read 1)
    * - ``+test=freeze +cases=DIR``
-     - release 1.2's ECO only (see below): code 3 entered with writes
+     - release 1.2's ECO only, at commit b1dea31 (see below): code 3 entered with writes
        pending, frozen traffic, BIST and resets in code 3, the three frozen
        model cases
+
+``+test=ring_reset`` runs the ring-reset captures of ``reset_sweep`` alone,
+after 1,500 cycles of trained traffic. Sign-off takes at most twelve runs, so
+it is not in the list. Before the ring's mend (commit b4f80c4) both
+``reset_sweep`` and ``bist_fault`` failed on the capture on the third edge.
 
 Frozen tables (release 1.2)
 ---------------------------
 
-The frozen-table mode is an ECO, so its bench is a patch (``eco/tb.patch``)
-that ``make eco-src`` applies to a copy with the model's and the RTL's patches.
+The frozen-table mode is an ECO of release 1.1's layout, so its bench is a
+patch (``eco/tb.patch``) that ``make eco-src`` applies, at commit b1dea31, to
+a copy with the model's and the RTL's patches. The current build leaves it
+out.
 The ECO's configuration keeps the bench to its twelve runs: it drops
 ``+test=random +seed=2`` and adds ``+test=freeze +cases=DIR``, which reads the
 copy's cases. That run starts from power-up, trains in code 0 on ``random1``

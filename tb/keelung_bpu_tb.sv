@@ -1477,8 +1477,10 @@ module keelung_bpu_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // trst_n rises while tms is high
   task automatic tap_reset_pin(realtime length);
     trst_n = 1'b0;
+    tms = 1'b1;
     #(length);
     trst_n = 1'b1;
   endtask
@@ -1488,6 +1490,7 @@ module keelung_bpu_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
+    tms = 1'b1;
     #(8 * 20.0 + 5.0);
     @(negedge clk);
     ring_rst_n = 1'b1;
@@ -1579,6 +1582,44 @@ module keelung_bpu_tb;
       ring_status();
       if (++tries > limit) fail("mode transfer did not finish");
     end while (ring_read[3] && !failed);
+  endtask
+
+  // Ring edges since ring_rst_n rose
+  int ring_edge = 0;
+  int capture_edge = 0;
+  int ring_edge_at_clk [2];
+
+  always @(posedge ring_clk) begin
+    ring_edge = ring_rst_n ? ring_edge + 1 : 0;
+    if (ring_capture) capture_edge = ring_edge;
+  end
+
+  // Count at the last two clk edges
+  always @(posedge clk) ring_edge_at_clk = '{ring_edge_at_clk[1], ring_edge};
+
+  // A read whose capture is the first command from now, on the given ring edge
+  task automatic ring_read_from(int capture_at);
+    while (ring_edge < capture_at - 1) @(negedge ring_clk);
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    if (capture_edge != capture_at)
+      fail($sformatf("ring capture on edge %0d since ring_rst_n rose, meant for edge %0d", capture_edge, capture_at));
+
+    // 18 shifts, so bit 18 is at ring_out after the last
+    ring_in = 1'b0;
+    for (int i = 0; i < 19; i++) begin
+      ring_read[i] = ring_out;
+      ring_shift = i < 18;
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+  endtask
+
+  // Ring reset at its minimum length, then a read with no command before it
+  task automatic ring_reset_read(int capture_at);
+    ring_reset(4);
+    ring_read_from(capture_at);
   endtask
 
   // TAP, stepped on the falling edge of tck and sampled on the rising edge
@@ -2084,16 +2125,27 @@ module keelung_bpu_tb;
     power_up();
     run_cycles(200);
 
+    // Done rises on the clk edge before rt_ready, and the ring's status
+    // shows it from the fourth ring edge after. A capture on that edge must
+    // carry the fail bits of this run, not what the ring held before it.
+    tap_bist_request(1'b1);
+    while (rt_ready && cycle < tap_update_cycle + 100) @(negedge clk);
+    while (!rt_ready && cycle < tap_update_cycle + 5000) @(negedge clk);
+    if (!rt_ready || cycle - tap_update_cycle < 774) fail("rt_ready did not mark the end of the BIST run");
+    ring_read_from(ring_edge_at_clk[0] + 4);
+    if (!ring_read[6] || ring_read[7] || ring_read[18:8] != 11'(1 << index))
+      fail($sformatf("ring status %b in the first capture that can show BIST done", ring_read));
+    release_bist(3000);
+
     // The ring is held in reset while done rises, and its first status
-    // after the reset that shows done must carry this run's fail bits.
+    // after the reset must show done with this run's fail bits.
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     run_bist(5000);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    repeat (2) @(negedge ring_clk);
-    ring_status();
-    if (ring_read[6] ? (ring_read[7] || ring_read[18:8] != 11'(1 << index)) : (ring_read[18:7] != 0))
+    ring_read_from(3);
+    if (!ring_read[6] || ring_read[7] || ring_read[18:8] != 11'(1 << index))
       fail($sformatf("ring status %b in the first read after a ring reset over BIST done", ring_read));
     if (!bist_status[0] || bist_status[1]) fail($sformatf("BIST status %b with a stuck bit, expected fail", bist_status));
     if (bist_status[12:2] != 11'(1 << index))
@@ -2162,6 +2214,7 @@ module keelung_bpu_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
+    tms = 1'b1;
     #20.0;
     @(negedge clk);
     rst_n = 1'b1;
@@ -2299,6 +2352,52 @@ module keelung_bpu_tb;
     resolve_spread = 4;
     wait_fetch(100);
     expect_line_predictor(1'b1, 2500);
+
+    // First commands after a ring reset
+    ring_reset_captures();
+    check_idle_after_drain();
+  endtask
+
+  // Captures on the first edge that takes commands after a ring reset, on
+  // the edge that clears the ring's mode register
+  task automatic ring_reset_captures();
+    // Mode cleared by the reset
+    for (int capture_at = 3; capture_at <= 4 && !failed; capture_at++) begin
+      set_mode(3'b101);
+      ring_reset_read(capture_at);
+      if (ring_read[3:0] != 4'b0000)
+        fail($sformatf("ring status %b on edge %0d after a ring reset over mode 101", ring_read, capture_at));
+    end
+    ring_status();
+    if (ring_read[3:0] != 4'b0000) fail($sformatf("ring status %b after a ring reset over mode 101", ring_read));
+
+    // Core mode kept
+    expect_line_predictor(1'b0, 800);
+    set_mode(3'b000);
+    expect_line_predictor(1'b1, 1500);
+
+    // BIST status read again
+    allow_hold = 1'b1;
+    run_bist(5000);
+    check_bist_pass();
+    wait_fetch(2000);
+    for (int capture_at = 3; capture_at <= 4 && !failed; capture_at++) begin
+      ring_reset_read(capture_at);
+      if (!ring_read[6] || !ring_read[7] || ring_read[18:8] != 0 || ring_read[3:0] != 0)
+        fail($sformatf("ring status %b on edge %0d after a ring reset over a passed BIST", ring_read, capture_at));
+    end
+    ring_status();
+    if (!ring_read[6] || !ring_read[7] || ring_read[18:8] != 0)
+      fail($sformatf("ring status %b after a ring reset over a passed BIST", ring_read));
+    release_bist(3000);
+  endtask
+
+  task automatic test_ring_reset();
+    resolve_min = 2;
+    resolve_spread = 4;
+    start_program();
+    run_cycles(1500);
+    ring_reset_captures();
     check_idle_after_drain();
   endtask
 
@@ -2348,6 +2447,7 @@ module keelung_bpu_tb;
       "bist_fault": test_bist_fault();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "ring_reset": test_ring_reset();
       default: fail({"unknown test ", test});
     endcase
 
