@@ -188,3 +188,13 @@ this file.
      - release 0 router markers; DRC, routing and LVS pass
      - release 5,461
      - release 34,597
+   * - ``r17_route_overflow``
+     - 6573cf3 (``make signoff``)
+     - clean clone with the ring mend and the macro's scaled corner views: placed and clocked; global route stopped with 337 overflow on M4 and M6 around the lower leg's counter macros
+     - +0.7 (placement estimate after the tree, SS)
+     - 0
+     - -46.3 (before hold repair)
+     - 337
+     - -
+     - 5,049 (placed)
+     - 31,029 (placed)
