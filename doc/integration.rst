@@ -6,9 +6,11 @@ in its notch. The block is an L of 177.552 x 111.240 um with the upper right
 88.776 x 55.620 um removed, from (88.776, 55.620) to (177.552, 111.240) in the
 block's own coordinates. Nothing of the block lies in the notch on any layer,
 so the tag array may use every layer there. Figures below come from run
-``r12``, the release build of release 1.1, which is signed off, and from
-``make handoff`` and its checks on that run's database, unless a figure names
-another run.
+``r12``, the build of release 1.1, and from ``make handoff`` and its checks on
+that run's database, unless a figure names another run. That run timed the
+macro from its typical view under a 10% derate at every corner, so its timing
+figures are estimates of a model that the constraints have since replaced
+(see Estimates). No layout of the current design has been handed off.
 
 Hand-off folder
 ---------------
@@ -439,10 +441,12 @@ IDCODE, and passes only when each fails for that reason.
 Estimates
 ---------
 
-The register-file macro has a typical view only. The SS and FF models use it
-scaled as the kit's own cells scale between corners (SS read 339 ps, FF 149
-ps; the plan's Macro timing section gives the derivation), so all paths
-through the macros, and the figures built on them, are estimates. The models themselves
+The register-file macro has a typical view only. The SS and FF models that
+``make flow-views`` writes use it scaled as the kit's own cells scale between
+corners (SS read 339 ps, FF 149 ps; the plan's Macro timing section gives the
+derivation). Run r12's models, whose figures this chapter gives, used the
+typical view under a 10% derate at every corner. All paths through the
+macros, and the figures built on them, are estimates. The models themselves
 carry no OCV derate; ``write_timing_model`` leaves the constraints' 5% derate
 out, so the parent applies its own to the block's instance. The kit's
 extraction rules have one RC corner, so the three SPEF files hold the same

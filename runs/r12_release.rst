@@ -119,3 +119,239 @@ register clock pins, and Liberty's limit there is 320 ps.
 
 Not run in this build: ``make macro-activity`` and ``make macro-ir`` (the RTL
 and the bench are those of runs 10 and 11; their figures stand from those runs).
+
+The README of release 1.1 gave these tables of this run; they moved here with release 1.3.
+
+Clock slew and macro offset by mode and corner
+----------------------------------------------
+
+``make clock-slew`` on run r12 reads the sign-off's extracted parasitics of each
+corner. Sign-off judges the slew at TT only. The register column counts the
+clock pins of flops, latches, clock gates and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - register and macro clock pins, worst
+     - pins over 60 ps
+     - other clock-network pins, worst
+     - macros against the flops' mean
+   * - func, bist
+     - SS
+     - 67.9 ps (``u_cht0`` rclk; flops: 62.5 ps, ``g_entry[24]``)
+     - 24 (22 macro pins, 2 flops)
+     - 131.2 ps
+     - -59.7 to -12.8 ps
+   * - func, bist
+     - TT
+     - 53.9 ps (``g_entry[24]`` queue leaf)
+     - 0
+     - 123.1 ps
+     - -46.0 to -12.3 ps
+   * - func, bist
+     - FF
+     - 50.3 ps (``g_entry[53]`` queue leaf)
+     - 0
+     - 120.8 ps
+     - -38.9 to -12.8 ps
+   * - shift
+     - SS
+     - 67.9 ps
+     - 24
+     - 131.2 ps
+     - -67.2 to -20.3 ps
+   * - shift
+     - TT
+     - 53.9 ps
+     - 0
+     - 123.1 ps
+     - -54.5 to -20.7 ps
+   * - shift
+     - FF
+     - 50.3 ps
+     - 0
+     - 120.8 ps
+     - -47.7 to -21.6 ps
+
+
+Run 9 had 70.4 ps at TT on the flops of one queue leaf. Run 10's tree stage
+splits long leaves (284 of 650) and read 54.6 ps at TT. In run 11 the last
+round on extracted parasitics routed one leaf that the split rule leaves
+whole (a BUFx12 and six flops 35 um apart) with 110 um of wire, and two of its
+pins read 70.6 ps. Run 12 splits such leaves once more on the routed block
+(stage ``12_clock``, over 55 ps at TT on the flow's extraction), routes again,
+and repairs hold once more (``12_clock_hold``); the worst pin then reads 53.9
+ps. At SS, which sign-off does not judge, two flops and the macros' clock
+pins are over 60 ps, so the room at SS that was asked for is not there. The
+other pins of the clock network did not improve: the split leaves' second
+buffers hang on the parent nets, and their inputs see up to 123 ps at TT
+(sign-off limits only the register clock pins; Liberty's limit is 320 ps).
+In shift the gated flops carry no clock in the timer, so the flops' mean
+differs.
+
+Hold buffers by class
+---------------------
+
+``make hold-classes`` attributes every hold buffer to the round that inserted
+it and to the kind of path it sits on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r09: placement
+     - r09: global route
+     - r09: extracted
+     - r09 total
+     - r10: global route
+     - r10: extracted (3 rounds)
+     - r10 total
+     - r11: global route
+     - r11: extracted (3 rounds)
+     - r11 total
+     - r12: global route
+     - r12: extracted (3 rounds)
+     - r12: after the clock split
+     - r12 total
+   * - scan link between leaves
+     - 829
+     - 1,071
+     - 5
+     - 1,905
+     - 1,491
+     - 174
+     - 1,665
+     - 1,465
+     - 187
+     - 1,652
+     - 1,465
+     - 187
+     - 20
+     - 1,672
+   * - scan link within a leaf
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``scan_in`` port to first flop
+     - 70
+     - 24
+     - 0
+     - 94
+     - 0
+     - 67
+     - 67
+     - 0
+     - 66
+     - 66
+     - 0
+     - 66
+     - 2
+     - 68
+   * - functional input port
+     - 430
+     - 402
+     - 0
+     - 832
+     - 0
+     - 521
+     - 521
+     - 0
+     - 462
+     - 462
+     - 0
+     - 462
+     - 9
+     - 471
+   * - macro input
+     - 0
+     - 39
+     - 0
+     - 39
+     - 0
+     - 1
+     - 1
+     - 0
+     - 6
+     - 6
+     - 0
+     - 6
+     - 0
+     - 6
+   * - ``clk`` and ``ring_clk`` crossing
+     - 1
+     - 0
+     - 3
+     - 4
+     - 0
+     - 3
+     - 3
+     - 0
+     - 2
+     - 2
+     - 0
+     - 2
+     - 0
+     - 2
+   * - total
+     - 1,330
+     - 1,536
+     - 8
+     - 2,874
+     - 1,491
+     - 766
+     - 2,257
+     - 1,465
+     - 723
+     - 2,188
+     - 1,465
+     - 723
+     - 31
+     - 2,219
+
+
+On this machine run 12 repeated run 11 up to its last round on extracted
+parasitics; the hold-only round after the clock split added 31 buffers.
+Run 11 repairs hold as run 10 does; its three rounds on extracted parasitics
+added 723 buffers (run 10: 766).
+Run 9 repaired hold on placement estimates, which price the clock leaves at
+M5, and again on the global route, where 1,317 of that round's buffers sat
+on paths that met hold at sign-off without them. Run 10 repairs hold first on
+the global route, between registers only and with a 6 ps margin (99% of scan
+paths lay within 4.3 ps of their extracted slack), and leaves ports and macro
+inputs, where the global route was biased by 25 and 77 ps, to the rounds on
+extracted parasitics. The scan links between leaves remain the largest
+class: the queue's gated trees share little of their clock path, so the 5%
+derate is not credited back on those hops. Ordering each chain's leaves from
+the latest clock to the earliest was tried on the placed block of run 10
+(first trial, not committed) and lengthened the global route by 11%, so it
+was left out. Input ports keep a minimum input delay of 0 at the mean clock
+arrival, while their capture registers sit on the ungated tree about 40 ps
+later at the fast corner.
+
+Static IR drop
+--------------
+
+Sign-off's static drop at the workload's power (26.7 mW in run r12, each
+macro counted at 1.5 mW) is 1.52% on VDD and 1.73% on VSS, so 1.90% and 2.17%
+at 1.25 times that power, against 3% (runs r10 and r11: 1.52%, and 1.71% and
+1.73%). The workload
+reads the macros in 90.9% of its cycles and writes them in 36.4% (``make
+macro-activity``, table in the plan's Power and IR drop section), not every
+macro every cycle. The macros already count their full 1.5 mW, so what it
+misses is the logic that the missing accesses would switch: with every macro
+input and its fan-in cone toggling at half rate, run r09's block draws 28.7
+mW and drops 2.02% and 2.33% at 1.25 times (``make macro-ir``, an estimate with
+forced activity).

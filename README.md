@@ -8,35 +8,51 @@ resolve and retire train. It is one flat block in ASAP7 at 900 MHz with eleven
 128x64 register-file macros in an L-shaped outline, with full scan, March C-
 BIST over every macro and an IEEE 1149.1 TAP.
 
-The design is **signed off**. The release build (run r12, `make signoff`
-from a clean clone of 4d2cc92 in one make invocation, see
-`runs/r12_release.rst`) ends **SIGNOFF PASS** on keelung_bpu: 29 checks pass,
-among them slack (setup +15.0 ps at SS, hold +3.6 ps at FF), clocks (clock
-slew 53.9 ps at TT), electrical, routing, DRC and LVS (no router markers),
-crossings, structure, equivalence, gate-level simulation (24 of 24), bench,
-coverage, mutants (30 of 30), IR drop, power and grid; frozen, antenna,
-levels, faults and record have nothing to judge here. Every own script and
-the integrator's checks pass, and `signoff/pending` holds no row of
-keelung_bpu. Run r16 (`runs/r16_release_1_2.rst`) built it again from a
-clean clone at later commits, which leave the release's files as they are:
-every stage figure and every sign-off figure came out equal, SIGNOFF PASS.
+The design is **not signed off**. Release 1.1 (run r12) gave SIGNOFF PASS
+with the register-file macro timed from the kit's typical view under a 10%
+derate at every corner. The kit's own cells are about 1.4 to 1.55 times slower
+at SS than at TT, so that sign-off timed each macro read at SS about 115 ps
+early, and its setup figure (+15.0 ps) does not hold for the design. The
+constraints now time the macro with views scaled as the kit scales (the
+plan's Macro timing section). The RTL mends the ring's first capture after a
+ring reset (commit b4f80c4), and the documents close the gaps of a review
+of release 1.2.
 
-**RTL freeze**: `rtl/` is frozen at commit 36321b1, its last change. Changes
-after it are to the flow, constraints, scripts, bench, documents and the
-simulation model of the register-file macro (commit 0d3a272), none to the RTL.
+Neither layout run of the current design has reached sign-off:
 
-![Routed block, run r12](runs/keelung_bpu_routed.png)
+- Run r17 (`runs/r17_route_overflow.rst`, `make signoff` from a clean clone
+  of 6573cf3) stopped at global route with 337 overflow on M4 and M6 around
+  the lower leg's counter macros.
+- Run r18 (`runs/r18_route.rst`, `make signoff` from a clean clone of
+  e5aafdd, with M4's reserve lowered to 10%) routed globally without
+  overflow. On the global route's parasitics setup read -283.2 ps at SS, and
+  -88.7 ps (TNS -5,818 ps) after the stage's repair, with the macro read
+  timed at 356 ps. The detailed router was still clearing markers, most on M6
+  over `u_gct1`, when this was committed.
+
+So no sign-off check after placement has been run on a layout of the current
+design, and `signoff/pending` holds setup at SS and routing with these
+figures. Every timing figure through a macro rests on the scaled typical view
+and is an estimate.
+
+**RTL freeze**: `rtl/` was frozen at commit 36321b1 and changed once since,
+in `bpu_ring` at b4f80c4 (the ring-reset capture).
+
+![Routed block, run r12 (release 1.1)](runs/keelung_bpu_routed.png)
 
 ## Targets and results
 
 Outline: 177.552 x 111.240 um with a notch of 88.776 x 55.620 um at the upper
 right, from (88.776, 55.620); die 19,751 um2, core of the L 14,194 um2.
-Figures are from the release build, run r12 (`runs/r12_release.rst`), unless
-the row names another run.
+Figures are from release 1.1's build, run r12 (`runs/r12_release.rst`),
+unless the row names another run. Run r12 timed the macro from its typical
+view under a 10% derate at every corner, so its timing figures are estimates
+of a model that the constraints have replaced, and they stand here only until
+a layout of the current design is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | +15.0 ps at SS in func and bist, extracted (sign-off) | r12 |
+| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | **not met**: -88.7 ps at SS (TNS -5,818 ps) on the global route after repair, macro read at its SS scaling (estimate); release 1.1: +15.0 ps with the old macro model | r18 (flow); r12 (sign-off) |
 | hold, 8 ps uncertainty | met at SS, TT and FF | +3.6 ps at FF in func, shift and bist (sign-off) | r12 |
 | clock slew at the clock pins of registers | at most 60 ps at TT (sign-off) | 53.9 ps at TT, 0 pins over 60 (run r11: 70.6 ps); at SS 62.5 ps on two flops and 67.9 ps on the macros' clock pins, not judged by sign-off | r12, `make clock-slew` |
 | macro clock | 10 to 65 ps ahead of the flops at SS, aimed at 30 (plan, corrected from about 30 ps) | 12.8 to 59.7 ps ahead at SS (func); the plan's Clocks section gives the reason for the range | r12, `make clock-slew` |
@@ -55,83 +71,8 @@ Trial synthesis gave half the estimated cell count, so the queue uses the
 largest size the specification accepts, and the plan states the corrected
 size. The design is not padded.
 
-### Clock slew and macro offset by mode and corner
-
-`make clock-slew` on run r12 reads the sign-off's extracted parasitics of each
-corner. Sign-off judges the slew at TT only. The register column counts the
-clock pins of flops, latches, clock gates and the macros.
-
-| mode | corner | register and macro clock pins, worst | pins over 60 ps | other clock-network pins, worst | macros against the flops' mean |
-|---|---|---|---|---|---|
-| func, bist | SS | 67.9 ps (`u_cht0` rclk; flops: 62.5 ps, `g_entry[24]`) | 24 (22 macro pins, 2 flops) | 131.2 ps | -59.7 to -12.8 ps |
-| func, bist | TT | 53.9 ps (`g_entry[24]` queue leaf) | 0 | 123.1 ps | -46.0 to -12.3 ps |
-| func, bist | FF | 50.3 ps (`g_entry[53]` queue leaf) | 0 | 120.8 ps | -38.9 to -12.8 ps |
-| shift | SS | 67.9 ps | 24 | 131.2 ps | -67.2 to -20.3 ps |
-| shift | TT | 53.9 ps | 0 | 123.1 ps | -54.5 to -20.7 ps |
-| shift | FF | 50.3 ps | 0 | 120.8 ps | -47.7 to -21.6 ps |
-
-Run 9 had 70.4 ps at TT on the flops of one queue leaf. Run 10's tree stage
-splits long leaves (284 of 650) and read 54.6 ps at TT. In run 11 the last
-round on extracted parasitics routed one leaf that the split rule leaves
-whole (a BUFx12 and six flops 35 um apart) with 110 um of wire, and two of its
-pins read 70.6 ps. Run 12 splits such leaves once more on the routed block
-(stage `12_clock`, over 55 ps at TT on the flow's extraction), routes again,
-and repairs hold once more (`12_clock_hold`); the worst pin then reads 53.9
-ps. At SS, which sign-off does not judge, two flops and the macros' clock
-pins are over 60 ps, so the room at SS that was asked for is not there. The
-other pins of the clock network did not improve: the split leaves' second
-buffers hang on the parent nets, and their inputs see up to 123 ps at TT
-(sign-off limits only the register clock pins; Liberty's limit is 320 ps).
-In shift the gated flops carry no clock in the timer, so the flops' mean
-differs.
-
-### Hold buffers by class
-
-`make hold-classes` attributes every hold buffer to the round that inserted
-it and to the kind of path it sits on.
-
-| class | r09: placement | r09: global route | r09: extracted | r09 total | r10: global route | r10: extracted (3 rounds) | r10 total | r11: global route | r11: extracted (3 rounds) | r11 total | r12: global route | r12: extracted (3 rounds) | r12: after the clock split | r12 total |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| scan link between leaves | 829 | 1,071 | 5 | 1,905 | 1,491 | 174 | 1,665 | 1,465 | 187 | 1,652 | 1,465 | 187 | 20 | 1,672 |
-| scan link within a leaf | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| `scan_in` port to first flop | 70 | 24 | 0 | 94 | 0 | 67 | 67 | 0 | 66 | 66 | 0 | 66 | 2 | 68 |
-| functional input port | 430 | 402 | 0 | 832 | 0 | 521 | 521 | 0 | 462 | 462 | 0 | 462 | 9 | 471 |
-| macro input | 0 | 39 | 0 | 39 | 0 | 1 | 1 | 0 | 6 | 6 | 0 | 6 | 0 | 6 |
-| `clk` and `ring_clk` crossing | 1 | 0 | 3 | 4 | 0 | 3 | 3 | 0 | 2 | 2 | 0 | 2 | 0 | 2 |
-| total | 1,330 | 1,536 | 8 | 2,874 | 1,491 | 766 | 2,257 | 1,465 | 723 | 2,188 | 1,465 | 723 | 31 | 2,219 |
-
-On this machine run 12 repeated run 11 up to its last round on extracted
-parasitics; the hold-only round after the clock split added 31 buffers.
-Run 11 repairs hold as run 10 does; its three rounds on extracted parasitics
-added 723 buffers (run 10: 766).
-Run 9 repaired hold on placement estimates, which price the clock leaves at
-M5, and again on the global route, where 1,317 of that round's buffers sat
-on paths that met hold at sign-off without them. Run 10 repairs hold first on
-the global route, between registers only and with a 6 ps margin (99% of scan
-paths lay within 4.3 ps of their extracted slack), and leaves ports and macro
-inputs, where the global route was biased by 25 and 77 ps, to the rounds on
-extracted parasitics. The scan links between leaves remain the largest
-class: the queue's gated trees share little of their clock path, so the 5%
-derate is not credited back on those hops. Ordering each chain's leaves from
-the latest clock to the earliest was tried on the placed block of run 10
-(first trial, not committed) and lengthened the global route by 11%, so it
-was left out. Input ports keep a minimum input delay of 0 at the mean clock
-arrival, while their capture registers sit on the ungated tree about 40 ps
-later at the fast corner.
-
-### Static IR drop
-
-Sign-off's static drop at the workload's power (26.7 mW in run r12, each
-macro counted at 1.5 mW) is 1.52% on VDD and 1.73% on VSS, so 1.90% and 2.17%
-at 1.25 times that power, against 3% (runs r10 and r11: 1.52%, and 1.71% and
-1.73%). The workload
-reads the macros in 90.9% of its cycles and writes them in 36.4% (`make
-macro-activity`, table in the plan's Power and IR drop section), not every
-macro every cycle. The macros already count their full 1.5 mW, so what it
-misses is the logic that the missing accesses would switch: with every macro
-input and its fan-in cone toggling at half rate, run r09's block draws 28.7
-mW and drops 2.02% and 2.33% at 1.25 times (`make macro-ir`, an estimate with
-forced activity).
+Clock slew by mode and corner, macro offsets, hold buffers by class and the
+static drop of release 1.1 are tabled in run r12's record.
 
 ## Releases
 
@@ -164,7 +105,16 @@ TT and FF, where the late model alone read up to 17.4 ps high at SS
 (`runs/r12_handoff_1_1_1.rst`).
 
 Release 1.2 (table-freeze mode, chooser code 3, as an ECO on release 1.1's
-routed database) is **not signed off**. Its latest whole sign-off is run
+routed database) is **not signed off**. Its ECO edits release 1.1's database,
+which the current layout replaces, so its patches and scripts (`eco/`,
+`flow/eco.mk`, `flow/eco_block.mk`, `flow/stages/eco_freeze.tcl`,
+`eco_extract.tcl`, `eco_finish.tcl`, `eco_spef.py`, `eco_image.py`,
+`scripts/eco_diff.py`, `scripts/eco_design.py` and
+`signoff/keelung_bpu_freeze*.toml`) stay in the tree outside the build and
+CI. They run at commit b1dea31 (`make eco-src eco-function eco-flow
+eco-signoff` there). The documents describe chooser code 3 with frozen
+tables, as release 1.2 has it, while `rtl/` keeps code 3 as a second code for
+tournament. Its latest whole sign-off is run
 r15's second make run at 621dce2 (`runs/r15_eco_make_runs.rst`; its reports
 went with the replaced machine, and the figures are those read off them):
 
@@ -213,16 +163,12 @@ round, see there).
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of d7f4e22 with an empty
-HOME in 10 minutes, with the ECO's route running beside it (7 minutes at
-79fcae2 on an idle machine).
+`make ci` (what CI runs) passed from a clean clone of 8cfd484 with an empty
+HOME in 7 min 33 s, beside run r17's layout.
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
   every mutant of the draw is caught (`doc/verification.rst`).
-- The same on release 1.2's patched copy (`make eco-function`,
-  `signoff/keelung_bpu_freeze.toml`): 17 bench items, 100% coverage, 30 of
-  30 and 20 of 20 mutants.
 - The flow through legal placement, which fails on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected
   supply; each of these was provoked once.
@@ -230,7 +176,8 @@ HOME in 10 minutes, with the ECO's route running beside it (7 minutes at
 - `scripts/check_floorplan.py` on the placed database (utilization over the
   L, notch keep-out, pin sides, macro orientation, routing layers).
 
-Outside CI, the release build (run r12), all in one `make signoff`:
+Outside CI, release 1.1's build (run r12), all in one `make signoff`, with
+the macro's old model:
 
 - `signoff run --record -j 8` on the final database: SIGNOFF PASS
   (`runs/r12_signoff_summary.txt`, written by `scripts/signoff_summary.py`
@@ -254,17 +201,15 @@ Outside CI, the release build (run r12), all in one `make signoff`:
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang` and its ABC
-(`yosys-abc`, for the ECO's equivalence proofs), Verilator 5, KLayout, GNU
-make, patch and Python 3. `.ci/run` checks for them and installs make, patch
+(`yosys-abc`, for the ECO's equivalence proofs at b1dea31), Verilator 5,
+KLayout, GNU make, patch and Python 3. `.ci/run` checks for them and installs make, patch
 and Python from Debian where missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both configurations, flow to placement, early sign-off, floorplan check |
-| `make function` | lock, design, bench and mutants through `signoff` |
-| `make eco-src eco-function` | release 1.2's patched copy under `build/eco/src`, and lock, design, bench, coverage and mutants of the ECO's configuration |
-| `make eco-flow eco-signoff` | the ECO on the final database (patched synthesis, `scripts/eco_diff.py`, `flow/stages/eco_freeze.tcl` in two phases with `flow/stages/eco_extract.tcl` between them, picture of the changed region), then views, sign-off, own scripts and hand-off of its block (`flow/eco_block.mk`, in `build/eco/flow`) |
-| `make eco-diff-bad` | `scripts/eco_diff.py` with its first register pin's reconnection left out, where its own check must fail |
+| `make ci` | the test command: function checks, flow to placement, early sign-off, floorplan check |
+| `make views` | the register-file macro's views at SS, TT and FF, scaled from the kit's typical view (`scripts/macro_views.py`, factors in `build/views/macro_scale.txt`) |
+| `make function` | lock, design, bench, coverage and mutants through `signoff` |
 | `make flow-place` | ORFS synthesis, then our floorplan, macro, pin, grid, scan-swap and placement stages |
 | `make flow-cts flow-stitch flow-repair flow-route flow-eco flow-clock flow-final` | clock trees, scan chains, repair, routing with repair on the global route, repair on extracted parasitics and routing again, clock leaf split and hold round on the routed block, final database and GDS |
 | `make flow-views` | hand-off views: abstract, late and early Liberty (SS, TT, FF) and SPEF per corner, SDC by mode, netlist, GDS |
@@ -284,7 +229,7 @@ changes.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `keelung_bpu` |
-| `eco/` | release 1.2's patches to the RTL, bench, model and run list |
+| `eco/` | release 1.2's patches to the RTL, bench, model and run list (run at commit b1dea31) |
 | `models/` | simulation models of the register-file macro and the clock gate |
 | `tb/` | the self-checking top-level bench |
 | `model/` | Python reference model and the generator of `tests/cases/` |
