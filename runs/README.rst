@@ -200,11 +200,11 @@ this file.
      - 31,029 (placed)
    * - ``r18_route``
      - e5aafdd (``make signoff``)
-     - run r17 with 10% on M4: global route without overflow (46 extra iterations); detailed route at 407 markers after pass 8 when recorded
+     - run r17 with 10% on M4: global route without overflow (46 extra iterations); detailed route at 177 markers after pass 13 when recorded
      - -88.7 (global route after repair, SS)
      - -5,818
      - -14.1 (global route after repair)
      - 0
-     - 407 router markers (pass 8)
+     - 177 router markers (pass 13)
      - -
      - -

@@ -5,8 +5,9 @@ Run 18: the current design with M4's lower reserve, routed globally
 commit e5aafdd, with ``build/`` linked to an empty folder under
 ``/var/cache``. It is run r17 with one change, M4 keeping 10% of its tracks
 in every global route instead of 20% (``flow/stages/route_layers.tcl``). The
-run started at 22:34 UTC. When this record was committed it was in the
-detailed route of stage ``11_route``; nothing after that stage had run.
+run started at 22:34 UTC. When this record was committed it was in pass 14
+of the detailed route of stage ``11_route`` (at most 20 passes), and nothing
+after that stage had run.
 
 What the tools said::
 
@@ -26,6 +27,8 @@ What the tools said::
     [INFO DRT-0199]   Number of violations = 19922.    (initial pass)
     [INFO DRT-0199]   Number of violations = 978.      (pass 3)
     [INFO DRT-0199]   Number of violations = 407.      (pass 8)
+    [INFO DRT-0199]   Number of violations = 184.      (pass 12)
+    [INFO DRT-0199]   Number of violations = 177.      (pass 13)
 
 Global routing now ends without overflow, but only after 46 extra
 iterations, so the block has little room left. Setup on the global route's
@@ -45,6 +48,9 @@ cells left of it. Each of those crosses the pair, and over the macros only M6
 runs horizontally. The chooser pair shows the same pattern (106 and 188
 crossings). This was read off the database with a by-hand script and not
 acted on in this session.
+
+After pass 12 (``route_drc.rpt-12.rpt``) 184 markers were left, 130 on M6
+and 182 in that same region. Passes 12 and 13 took about 25 and 10 minutes.
 
 Not run in this build: everything after ``11_route`` (the rounds on
 extracted parasitics, the clock leaf split, the final database, the views,

@@ -27,8 +27,9 @@ Neither layout run of the current design has reached sign-off:
   e5aafdd, with M4's reserve lowered to 10%) routed globally without
   overflow. On the global route's parasitics setup read -283.2 ps at SS, and
   -88.7 ps (TNS -5,818 ps) after the stage's repair, with the macro read
-  timed at 356 ps. The detailed router was still clearing markers, most on M6
-  over `u_gct1`, when this was committed.
+  timed at 356 ps. The detailed router still had 177 markers after pass 13
+  of 20, nearly all on M6 and below over the global counter pair, when this
+  was committed.
 
 So no sign-off check after placement has been run on a layout of the current
 design, and `signoff/pending` holds setup at SS and routing with these
