@@ -52,6 +52,9 @@ acted on in this session.
 After pass 12 (``route_drc.rpt-12.rpt``) 184 markers were left, 130 on M6
 and 182 in that same region. Passes 12 and 13 took about 25 and 10 minutes.
 
+The placed block is in ``runs/keelung_bpu_r18_placed.png``, a copy of the
+picture that the placement stage writes (``flow/stages/image.py``).
+
 Not run in this build: everything after ``11_route`` (the rounds on
 extracted parasitics, the clock leaf split, the final database, the views,
 sign-off, the own scripts and the hand-off).
