@@ -61,20 +61,25 @@ set lht0_x [expr {$lht1_x - $pin_channel - $macro_width}]
 put *u_lht1* $lht1_x $corner_y MY
 put *u_lht0* $lht0_x $corner_y MY
 
-# Counters: one row under the horizontal notch edge, global and chooser nearest the corner
+# Counters: one row under the horizontal notch edge, global and chooser nearest the corner. Each pair stands
+# face to face around a shared pin channel, since the write buffer drives the same write data and mask nets
+# to both macros of a pair and the read logic takes both macros' data. In run r18 the pairs stood back to
+# back with their pins on the far sides, and 150 to 200 of each macro's connections crossed the pair on M6.
+# The local counters face right, toward the open end of the leg.
 set corner_channel 12.0
+set pair_channel 11.0
 set row_y [expr {$corner_y - $macro_height}]
 set x [expr {$corner_x + $corner_channel}]
-put *u_gct0* $x $row_y R0
+put *u_gct0* $x $row_y MY
+set x [expr {$x + $macro_width + $pair_channel}]
+put *u_gct1* $x $row_y R0
 set x [expr {$x + $macro_width + $back_gap}]
-put *u_gct1* $x $row_y MY
-set x [expr {$x + $macro_width + $pin_channel}]
-put *u_cht0* $x $row_y R0
+put *u_cht0* $x $row_y MY
+set x [expr {$x + $macro_width + $pair_channel}]
+put *u_cht1* $x $row_y R0
 set x [expr {$x + $macro_width + $back_gap}]
-put *u_cht1* $x $row_y MY
-set x [expr {$x + $macro_width + $pin_channel}]
-put *u_lct* $x $row_y R0
-if {$x + $macro_width > $width - $margin} { error "counter row runs past the right edge" }
+put *u_lct* $x $row_y MY
+if {$x + $macro_width + $pin_channel > $width - $margin} { error "counter row leaves no pin channel at the right edge" }
 
 # Rows and taps
 # Rows are cut 2 um around each macro, which is also the macros' placement halo.
