@@ -560,8 +560,11 @@ the placed utilization is higher (57.9% in run ``r02_placement_56``).
        channels
    * - ``u_gct0..1``, ``u_cht0..1``, ``u_lct``
      - one row under the horizontal notch edge, global and chooser nearest the
-       corner, back to back in pairs with 10 um pin channels between pairs
-       (five macros and their channels take 81 um of the 88.8 um edge)
+       corner; each pair face to face around a shared 11 um pin channel,
+       since its write buffer drives the same write data and mask nets to
+       both macros, and the local counters facing right toward the leg's open
+       end (the row takes 78 um of the 88.8 um edge from the corner, with a
+       12 um corner channel and 10.8 um right of the local counters' pins)
 
 The macro's pins are all on its left edge (M4), so R0 faces left and MY faces
 right. Pins lie by interface: the pointer outputs on the vertical notch edge
