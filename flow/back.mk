@@ -73,12 +73,14 @@ $(FLOW_DB)/11_route.odb: $(FLOW_STAMPS)/route.sha
 # Repair on extracted parasitics, each round routed again and filled: hold under the shift constraints,
 # the only ones that time clk and ring_clk together, then setup and hold under the flow's. Each round
 # routes every net again, which moves slack by some ps, so the flow's round comes last and both keep a margin.
+# Every round up to the clock leaf split routes with 5 passes of the detailed router, and the last round
+# (12_clock_hold) always routes every net again with 20 (eco.tcl).
 ECO_RUN = $(ROUTE_RUN) flow/stages/eco.tcl
 $(FLOW_DB)/12_eco.odb: $(FLOW_STAMPS)/eco.sha
-	FLOW_ECO_IN=11_route FLOW_ECO_OUT=12_eco_shift FLOW_ECO_MODE=shift FLOW_ECO_SETUP=0 FLOW_ECO_HOLD_MARGIN=10 $(ECO_RUN) \
+	FLOW_ECO_IN=11_route FLOW_ECO_OUT=12_eco_shift FLOW_ECO_ROUTE_PASSES=5 FLOW_ECO_MODE=shift FLOW_ECO_SETUP=0 FLOW_ECO_HOLD_MARGIN=10 $(ECO_RUN) \
 		> $(FLOW_LOGS)/12_eco_shift.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_shift.log | tail -20; exit 1)
 	grep "^eco:" $(FLOW_LOGS)/12_eco_shift.log
-	FLOW_ECO_IN=12_eco_shift FLOW_ECO_OUT=12_eco FLOW_ECO_MODE=flow FLOW_ECO_SETUP=1 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
+	FLOW_ECO_IN=12_eco_shift FLOW_ECO_OUT=12_eco FLOW_ECO_ROUTE_PASSES=5 FLOW_ECO_MODE=flow FLOW_ECO_SETUP=1 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
 		> $(FLOW_LOGS)/12_eco_flow.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_flow.log | tail -20; rm -f $@; exit 1)
 	grep "^eco:" $(FLOW_LOGS)/12_eco_flow.log
 	$(call mode_timing,12_eco)
@@ -87,7 +89,7 @@ $(FLOW_DB)/12_eco.odb: $(FLOW_STAMPS)/eco.sha
 # electrical repair has just made, which have no parasitics yet (EST-0027): in run 10 it reached +20.4 ps in
 # its own view and -43.5 ps once routed and extracted. The second round sees those nets extracted.
 $(FLOW_DB)/12_eco_last.odb: $(FLOW_STAMPS)/eco_last.sha
-	FLOW_ECO_IN=12_eco FLOW_ECO_OUT=12_eco_last FLOW_ECO_MODE=flow FLOW_ECO_SETUP=1 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
+	FLOW_ECO_IN=12_eco FLOW_ECO_OUT=12_eco_last FLOW_ECO_ROUTE_PASSES=5 FLOW_ECO_MODE=flow FLOW_ECO_SETUP=1 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
 		> $(FLOW_LOGS)/12_eco_last.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_last.log | tail -20; rm -f $@; exit 1)
 	grep "^eco:" $(FLOW_LOGS)/12_eco_last.log
 	$(call mode_timing,12_eco_last)
@@ -97,15 +99,15 @@ $(FLOW_DB)/12_eco_last.odb: $(FLOW_STAMPS)/eco_last.sha
 # eco.tcl under the flow's constraints repairs hold only, and the worst register clock slew at TT is read
 # on that round's extraction (scripts/clock_slew.tcl, as make clock-slew reads sign-off's parasitics).
 $(FLOW_DB)/12_clock.odb: $(FLOW_STAMPS)/clock.sha
-	$(ROUTE_RUN) flow/stages/clock_eco.tcl > $(FLOW_LOGS)/12_clock.log 2>&1 \
+	FLOW_ECO_ROUTE_PASSES=5 $(ROUTE_RUN) flow/stages/clock_eco.tcl > $(FLOW_LOGS)/12_clock.log 2>&1 \
 		|| (grep -E "rror|clock_eco:" $(FLOW_LOGS)/12_clock.log | tail -20; rm -f $@; exit 1)
 	grep "^clock_eco:" $(FLOW_LOGS)/12_clock.log
 	$(call mode_timing,12_clock)
 
-# A round with nothing to repair writes no extraction of its own: its input's then stands.
+# This round always routes every net again with 20 passes, so it always writes an extraction of its own.
 $(FLOW_DB)/12_clock_hold.odb: $(FLOW_STAMPS)/clock_hold.sha | $(MACRO_VIEWS)
 	rm -f $(FLOW_BUILD)/12_clock_hold_after.spef
-	FLOW_ECO_IN=12_clock FLOW_ECO_OUT=12_clock_hold FLOW_ECO_MODE=flow FLOW_ECO_SETUP=0 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
+	FLOW_ECO_IN=12_clock FLOW_ECO_OUT=12_clock_hold FLOW_ECO_ALWAYS_ROUTE=1 FLOW_ECO_MODE=flow FLOW_ECO_SETUP=0 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
 		> $(FLOW_LOGS)/12_clock_hold.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_clock_hold.log | tail -20; rm -f $@; exit 1)
 	grep "^eco:" $(FLOW_LOGS)/12_clock_hold.log
 	$(call mode_timing,12_clock_hold)

@@ -131,7 +131,11 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-detailed_route -output_drc $reports/clock_eco_drc.rpt -droute_end_iter 20 -verbose 1
+# FLOW_ECO_ROUTE_PASSES caps the router's passes, as in eco.tcl (5 in flow/back.mk: the hold round after this
+# stage routes every net again with 20).
+set route_passes 20
+if {[info exists ::env(FLOW_ECO_ROUTE_PASSES)]} { set route_passes $::env(FLOW_ECO_ROUTE_PASSES) }
+detailed_route -output_drc $reports/clock_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -32,7 +32,9 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/keelung_bpu_$mode.sdc
 set_propagated_clock [all_clocks]
 set worst [report_corners eco "before $mode" $::env(FLOW_ECO_SETUP)]
-if {$worst >= 0} {
+# FLOW_ECO_ALWAYS_ROUTE = 1 (the last round) routes every net again even with nothing to repair, since the
+# rounds before it route with 5 passes only.
+if {$worst >= 0 && !([info exists ::env(FLOW_ECO_ALWAYS_ROUTE)] && $::env(FLOW_ECO_ALWAYS_ROUTE))} {
     puts "eco: nothing to repair"
     write_db $::env(FLOW_DB)/$::env(FLOW_ECO_OUT).odb
     exit
@@ -106,7 +108,13 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter 20 -verbose 1
+# FLOW_ECO_ROUTE_PASSES caps the detailed router's passes (20 unless set). Every round before the last one
+# (12_clock_hold) takes 5, since the last one routes every net again with 20, so their leftover markers never
+# reach the final database. In run r19 the first 5 passes of 11_route took 12 min (17,499 markers to 111) and
+# the other 15 took 45 min (to 14).
+set route_passes 20
+if {[info exists ::env(FLOW_ECO_ROUTE_PASSES)]} { set route_passes $::env(FLOW_ECO_ROUTE_PASSES) }
+detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter $route_passes -verbose 1
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
