@@ -36,13 +36,13 @@ $(FLOW_STAMPS)/repair.sha: $(FLOW_DB)/9_stitch.odb FORCE
 $(FLOW_STAMPS)/route.sha: $(FLOW_DB)/10_repair.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/repair.sha flow/stages/route.tcl)
 $(FLOW_STAMPS)/eco.sha: $(FLOW_DB)/11_route.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/route.sha flow/stages/eco.tcl)
+	$(call stamp,$(FLOW_STAMPS)/route.sha flow/stages/eco.tcl flow/stages/route_again.tcl)
 $(FLOW_STAMPS)/eco_last.sha: $(FLOW_DB)/12_eco.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/stages/eco.tcl)
+	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/stages/eco.tcl flow/stages/route_again.tcl)
 $(FLOW_STAMPS)/clock.sha: $(FLOW_DB)/12_eco_last.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/eco_last.sha flow/stages/clock_eco.tcl)
+	$(call stamp,$(FLOW_STAMPS)/eco_last.sha flow/stages/clock_eco.tcl flow/stages/route_again.tcl)
 $(FLOW_STAMPS)/clock_hold.sha: $(FLOW_DB)/12_clock.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/clock.sha flow/stages/eco.tcl scripts/clock_slew.tcl)
+	$(call stamp,$(FLOW_STAMPS)/clock.sha flow/stages/eco.tcl scripts/clock_slew.tcl flow/stages/route_again.tcl)
 $(FLOW_STAMPS)/finish.sha: $(FLOW_DB)/12_clock_hold.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/clock_hold.sha flow/stages/finish.tcl flow/stages/image.py)
 

@@ -126,16 +126,12 @@ global_route -end_incremental
 # Every signal net is routed again from its guide, as in the rounds on extracted parasitics: a detailed
 # route of the three changed nets alone, among the wires of the others, broke the connectivity of hundreds of
 # untouched nets and stood at two million markers after its first pass (run 11).
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 # FLOW_ECO_ROUTE_PASSES caps the router's passes, as in eco.tcl (5 in flow/back.mk: the hold round after this
 # stage routes every net again with 20).
 set route_passes 20
 if {[info exists ::env(FLOW_ECO_ROUTE_PASSES)]} { set route_passes $::env(FLOW_ECO_ROUTE_PASSES) }
-detailed_route -output_drc $reports/clock_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
+source flow/stages/route_again.tcl
+route_every_net $reports/clock_eco_drc.rpt $route_passes
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -103,18 +103,14 @@ global_route -end_incremental
 # Every signal net is routed again from its guide. A detailed route of the changed nets alone, among the
 # wires of the others, had 1.7 million markers four fifths into its first pass on run 6's block. Each round of
 # run 10 stopped at its twelfth pass with 4 to 6 markers; passes past the last marker cost nothing.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 # FLOW_ECO_ROUTE_PASSES caps the detailed router's passes (20 unless set). Every round before the last one
 # (12_clock_hold) takes 5, since the last one routes every net again with 20, so their leftover markers never
 # reach the final database. In run r19 the first 5 passes of 11_route took 12 min (17,499 markers to 111) and
 # the other 15 took 45 min (to 14).
 set route_passes 20
 if {[info exists ::env(FLOW_ECO_ROUTE_PASSES)]} { set route_passes $::env(FLOW_ECO_ROUTE_PASSES) }
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter $route_passes -verbose 1
+source flow/stages/route_again.tcl
+route_every_net $reports/eco_${mode}_drc.rpt $route_passes
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
