@@ -49,7 +49,7 @@ REPORTS = build/reports
 hold-classes:
 	@mkdir -p $(REPORTS)
 	openroad -no_init -python -exit scripts/hold_classes.py --logs $(FLOW_LOGS) --buffers $(REPORTS)/hold_buffers.tsv \
-		$(FLOW_DB)/final.odb $(foreach stage,9_stitch 10_repair 11_route 12_eco_shift 12_eco 12_eco_last 12_clock 12_clock_hold,$(FLOW_DB)/$(stage).odb)
+		$(FLOW_DB)/final.odb $(foreach stage,9_stitch 10_repair 11_route 12_eco_shift 12_eco 12_clock 12_clock_hold,$(FLOW_DB)/$(stage).odb)
 
 macro-activity: views
 	python3 scripts/macro_activity.py --work $(REPORTS)/macro_activity --activity $(SIGNOFF_OUT)/full/activity/activity.tcl

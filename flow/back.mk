@@ -23,7 +23,7 @@ flow-cts: $(FLOW_DB)/8_cts.odb
 flow-stitch: $(FLOW_DB)/9_stitch.odb
 flow-repair: $(FLOW_DB)/10_repair.odb
 flow-route: $(FLOW_DB)/11_route.odb
-flow-eco: $(FLOW_DB)/12_eco_last.odb
+flow-eco: $(FLOW_DB)/12_eco.odb
 flow-clock: $(FLOW_DB)/12_clock_hold.odb
 flow-final: $(FLOW_DB)/final.odb
 
@@ -37,10 +37,8 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_DB)/10_repair.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/repair.sha flow/stages/route.tcl)
 $(FLOW_STAMPS)/eco.sha: $(FLOW_DB)/11_route.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/route.sha flow/stages/eco.tcl flow/stages/route_again.tcl)
-$(FLOW_STAMPS)/eco_last.sha: $(FLOW_DB)/12_eco.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/stages/eco.tcl flow/stages/route_again.tcl)
-$(FLOW_STAMPS)/clock.sha: $(FLOW_DB)/12_eco_last.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/eco_last.sha flow/stages/clock_eco.tcl flow/stages/route_again.tcl)
+$(FLOW_STAMPS)/clock.sha: $(FLOW_DB)/12_eco.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/stages/clock_eco.tcl flow/stages/route_again.tcl)
 $(FLOW_STAMPS)/clock_hold.sha: $(FLOW_DB)/12_clock.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/clock.sha flow/stages/eco.tcl scripts/clock_slew.tcl flow/stages/route_again.tcl)
 $(FLOW_STAMPS)/finish.sha: $(FLOW_DB)/12_clock_hold.odb FORCE
@@ -85,29 +83,22 @@ $(FLOW_DB)/12_eco.odb: $(FLOW_STAMPS)/eco.sha
 	grep "^eco:" $(FLOW_LOGS)/12_eco_flow.log
 	$(call mode_timing,12_eco)
 
-# A second round under the flow's constraints. The first one's setup repair works partly on nets that its own
-# electrical repair has just made, which have no parasitics yet (EST-0027): in run 10 it reached +20.4 ps in
-# its own view and -43.5 ps once routed and extracted. The second round sees those nets extracted.
-$(FLOW_DB)/12_eco_last.odb: $(FLOW_STAMPS)/eco_last.sha
-	FLOW_ECO_IN=12_eco FLOW_ECO_OUT=12_eco_last FLOW_ECO_ROUTE_PASSES=5 FLOW_ECO_MODE=flow FLOW_ECO_SETUP=1 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
-		> $(FLOW_LOGS)/12_eco_last.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_eco_last.log | tail -20; rm -f $@; exit 1)
-	grep "^eco:" $(FLOW_LOGS)/12_eco_last.log
-	$(call mode_timing,12_eco_last)
-
 # Clock leaves over 55 ps at TT on the routed block get a second driver, and every net is routed again
-# (clock_eco.tcl). That reroute moves hold by some ps (run 11's database: -1.4 ps at FF), so a round of
-# eco.tcl under the flow's constraints repairs hold only, and the worst register clock slew at TT is read
-# on that round's extraction (scripts/clock_slew.tcl, as make clock-slew reads sign-off's parasitics).
+# (clock_eco.tcl). A last round of eco.tcl under the flow's constraints then repairs setup and hold on that
+# extraction and routes with 20 passes, and the worst register clock slew at TT is read on its extraction
+# (scripts/clock_slew.tcl, as make clock-slew reads sign-off's parasitics). This last round takes the place
+# of a second setup round before the split: in run r19 that round's router stopped with DRT-0206
+# (flow/stages/route_again.tcl), and each round of 5 passes costs about 15 minutes.
 $(FLOW_DB)/12_clock.odb: $(FLOW_STAMPS)/clock.sha
 	FLOW_ECO_ROUTE_PASSES=5 $(ROUTE_RUN) flow/stages/clock_eco.tcl > $(FLOW_LOGS)/12_clock.log 2>&1 \
 		|| (grep -E "rror|clock_eco:" $(FLOW_LOGS)/12_clock.log | tail -20; rm -f $@; exit 1)
 	grep "^clock_eco:" $(FLOW_LOGS)/12_clock.log
 	$(call mode_timing,12_clock)
 
-# This round always routes every net again with 20 passes, so it always writes an extraction of its own.
+# The last round always routes every net again with 20 passes, so it always writes an extraction of its own.
 $(FLOW_DB)/12_clock_hold.odb: $(FLOW_STAMPS)/clock_hold.sha | $(MACRO_VIEWS)
 	rm -f $(FLOW_BUILD)/12_clock_hold_after.spef
-	FLOW_ECO_IN=12_clock FLOW_ECO_OUT=12_clock_hold FLOW_ECO_ALWAYS_ROUTE=1 FLOW_ECO_MODE=flow FLOW_ECO_SETUP=0 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
+	FLOW_ECO_IN=12_clock FLOW_ECO_OUT=12_clock_hold FLOW_ECO_ALWAYS_ROUTE=1 FLOW_ECO_MODE=flow FLOW_ECO_SETUP=1 FLOW_ECO_HOLD_MARGIN=5 $(ECO_RUN) \
 		> $(FLOW_LOGS)/12_clock_hold.log 2>&1 || (grep -E "rror|eco:" $(FLOW_LOGS)/12_clock_hold.log | tail -20; rm -f $@; exit 1)
 	grep "^eco:" $(FLOW_LOGS)/12_clock_hold.log
 	$(call mode_timing,12_clock_hold)

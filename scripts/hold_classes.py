@@ -1,7 +1,7 @@
 """Hold buffers of a routed keelung_bpu by path class and by the repair round that inserted them.
 
     openroad -no_init -python -exit scripts/hold_classes.py --logs LOGS [--buffers FILE.tsv] FINAL.odb \
-        9_stitch.odb 10_repair.odb 11_route.odb 12_eco_shift.odb 12_eco.odb 12_eco_last.odb 12_clock.odb 12_clock_hold.odb
+        9_stitch.odb 10_repair.odb 11_route.odb 12_eco_shift.odb 12_eco.odb 12_clock.odb 12_clock_hold.odb
 
 Exits 1 when the databases are not the stages in flow order, when a hold buffer has a cell that the repair
 rounds do not use, or when a buffer cannot be classified.
@@ -13,16 +13,15 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-STAGES = ["9_stitch", "10_repair", "11_route", "12_eco_shift", "12_eco", "12_eco_last", "12_clock", "12_clock_hold"]
+STAGES = ["9_stitch", "10_repair", "11_route", "12_eco_shift", "12_eco", "12_clock", "12_clock_hold"]
 ROUNDS = [
     ("repair", "10_repair", "repair.tcl"),
     ("shift_hold", "10_repair", "shift_hold.tcl"),
     ("route", "11_route", "route.tcl"),
     ("eco_shift", "12_eco_shift", "eco.tcl shift"),
     ("eco_flow", "12_eco", "eco.tcl flow"),
-    ("eco_last", "12_eco_last", "eco.tcl flow"),
     ("clock", "12_clock", "clock_eco.tcl"),
-    ("clock_hold", "12_clock_hold", "eco.tcl hold"),
+    ("clock_hold", "12_clock_hold", "eco.tcl flow, last"),
 ]
 CLASSES = [
     ("scan_between_leaves", "scan link between leaves"),
@@ -138,7 +137,7 @@ def attribute(final_path, stage_paths, logs):
     rounds = {}
     for name, stage in first.items():
         rounds[name] = {"10_repair": "repair", "11_route": "route", "12_eco_shift": "eco_shift", "12_eco": "eco_flow",
-                        "12_eco_last": "eco_last", "12_clock": "clock", "12_clock_hold": "clock_hold"}[stage]
+                        "12_clock": "clock", "12_clock_hold": "clock_hold"}[stage]
     for _, name in repair_new[repair_count:]:
         rounds[name] = "shift_hold"
 

@@ -1,7 +1,7 @@
 # Clock leaves split on the routed block where a register clock pin exceeds the clock slew limit
-# Stage 12_clock (flow/back.mk), after the last round on extracted parasitics; a hold-only round of eco.tcl
-# (12_clock_hold) follows, since this stage's reroute moves hold by some ps. On run 11's 12_eco_last.odb, run
-# by hand outside a make build at 14 threads, it split one leaf and reached 52.0 ps with no router marker,
+# Stage 12_clock (flow/back.mk), after the rounds on extracted parasitics; a last round of eco.tcl
+# (12_clock_hold, setup and hold) follows, since this stage's reroute moves slack by some ps. On run 11's
+# last repaired database, run by hand outside a make build at 14 threads, it split one leaf and reached 52.0 ps with no router marker,
 # and hold at FF fell from +3.3 to -1.4 ps under the flow's constraints; the hold round then gave +3.6 ps.
 #
 # Sign-off allows 60 ps at TT on the clock pins of registers. Each round on extracted parasitics routes every
@@ -22,7 +22,7 @@ foreach vt {L R SL} {
     }
 }
 read_liberty build/views/fakeregfile_128x64_TT.lib
-read_db $::env(FLOW_DB)/12_eco_last.odb
+read_db $::env(FLOW_DB)/12_eco.odb
 set block [ord::get_db_block]
 source flow/stages/route_layers.tcl
 
