@@ -33,10 +33,12 @@ early: views $(FLOW_DB)/7_place.odb
 # What CI runs on every landing
 ci: function flow-place early flow-check
 
-# Every result from a clean checkout to GDS, then the sign-off command and the own checks. It takes hours, so CI
-# leaves it out. Every step runs, and the target fails if any of them failed.
-signoff: views flow-final flow-views
+# Every result from a clean checkout to GDS, then the views, the sign-off command and the own checks. It takes
+# hours, so CI leaves it out. Every step after the final database runs even if one before it failed (in run r19
+# the views stopped on the early model's check), and the target fails if any of them failed.
+signoff: views flow-final
 	status=0; \
+	$(MAKE) flow-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) -k flow-check flow-scan-check checks checks-bad handoff handoff-place handoff-place-bad \
 		handoff-test handoff-test-bad handoff-lib-check handoff-lib-check-bad || status=1; \

@@ -10,7 +10,10 @@ so the tag array may use every layer there. Figures below come from run
 that run's database, unless a figure names another run. That run timed the
 macro from its typical view under a 10% derate at every corner, so its timing
 figures are estimates of a model that the constraints have since replaced
-(see Estimates). No layout of the current design has been handed off.
+(see Estimates). No layout of the current design has been handed off: run
+``r19_counter_pairs`` reached sign-off (SIGNOFF FAIL, see the README), and
+its views stopped on the early model's check, which found the late model's
+clock-to-output at ``ic_ptr_addr[11]`` 5.5 ps below the block's at 1.44 fF.
 
 Hand-off folder
 ---------------

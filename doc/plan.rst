@@ -672,8 +672,8 @@ changed nets again, as a detailed route among the wires of the others, broke
 the connectivity of hundreds of untouched nets and stood at about two million
 markers after its first pass (tried on run 11's database). On that database
 the stage took the worst register pin from 70.6 to 52.0 ps at TT, and hold at
-FF under the flow's constraints from +3.3 to -1.4 ps. The hold-only round that
-follows (``12_clock_hold``) added 31 buffers and left hold at +3.6 ps and the
+FF under the flow's constraints from +3.3 to -1.4 ps. The round that
+follows (``12_clock_hold``, then repairing hold only) added 31 buffers and left hold at +3.6 ps and the
 worst pin at 53.9 ps. The 5 ps between the stage's threshold and the limit is
 for that last reroute, which moved the worst pin by 1.9 ps there. The split
 rule in the tree stage is unchanged: a tighter one (for instance 40 um
@@ -924,16 +924,23 @@ slow and fast corners together under the flow's constraints, which leave
 
 1. after global routing, on the global route's parasitics, with setup,
    followed by an incremental global route of the changed nets;
-2. after detailed routing, on extracted parasitics (stages ``12_eco`` and
-   ``12_eco_last``), first hold under the shift constraints, the only ones
-   that time ``clk`` and ``ring_clk`` as one clock, then twice setup and hold
-   under the flow's. Each round routes every signal net again from its guide
-   and fills; a round that finds nothing to repair writes the database as it
-   is;
+2. after detailed routing, on extracted parasitics (stage ``12_eco``),
+   first hold under the shift constraints, the only ones that time ``clk``
+   and ``ring_clk`` as one clock, then setup and hold under the flow's. Each
+   round destroys every signal wire, routes again from the guides with 5
+   passes of the detailed router and fills; a round that finds nothing to
+   repair writes the database as it is;
 3. after those rounds, clock leaves whose register pins read over 55 ps at
-   TT are split on the routed block and every net is routed again (stage
-   ``12_clock``), and one more round under the flow's constraints repairs
-   hold only (``12_clock_hold``), since that reroute moves hold by a few ps.
+   TT are split on the routed block and every net is routed again with 5
+   passes (stage ``12_clock``), and a last round under the flow's
+   constraints repairs setup and hold and routes every net with 20 passes
+   (``12_clock_hold``), whether or not it found anything to repair.
+
+The rounds before the last one stop at 5 passes because each round routes
+every net again, so their markers never reach the final database; in run
+``r19_counter_pairs`` the first 5 passes of the detailed route took 12 of
+its 57 minutes. A second setup round before the clock stage was dropped
+after its router stopped with ``DRT-0206`` in that run (the run's record).
 
 Setup on the global route keeps a margin of 30 ps: in run ``r10_release`` it
 reached -0.1 ps there and -79.3 ps once routed and extracted. In run

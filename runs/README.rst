@@ -208,3 +208,13 @@ this file.
      - 177 router markers (pass 13)
      - -
      - -
+   * - ``r19_counter_pairs``
+     - a1b2064 to 11_route, dd947c0 and 9164a4c for the rounds (``make signoff``, resumed in its build); sign-off by hand
+     - clean clone with the counter pairs face to face: global route without overflow (25 extra iterations), setup +26.3 ps after its repair; routed, rounds on extracted parasitics, final database; SIGNOFF FAIL (lvs; routing and slack open); views stopped on the early model's check
+     - -0.061 (sign-off, one endpoint)
+     - -0.061
+     - +0.555 (sign-off)
+     - 0
+     - 19 router markers at the inner corner; 9 shorts (LVS)
+     - 5,594
+     - 31,909 (synthesis)

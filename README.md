@@ -18,26 +18,38 @@ plan's Macro timing section). The RTL mends the ring's first capture after a
 ring reset (commit b4f80c4), and the documents close the gaps of a review
 of release 1.2.
 
-Neither layout run of the current design has reached sign-off:
+Run r19 (`runs/r19_counter_pairs.rst`) is the first layout of the current
+design that reached sign-off. It is `make signoff` in a clean clone with
+the counter pairs facing each other around shared pin channels (stages to
+`11_route` at a1b2064, the rounds on extracted parasitics at dd947c0 and
+9164a4c, resumed in the same build; the record says how). On its final
+database `signoff run --record -j 8` gave **SIGNOFF FAIL**: 26 checks
+passed, LVS failed on 9 shorts, and routing and slack are open:
 
-- Run r17 (`runs/r17_route_overflow.rst`, `make signoff` from a clean clone
-  of 6573cf3) stopped at global route with 337 overflow on M4 and M6 around
-  the lower leg's counter macros.
-- Run r18 (`runs/r18_route.rst`, `make signoff` from a clean clone of
-  e5aafdd, with M4's reserve lowered to 10%) routed globally without
-  overflow. On the global route's parasitics setup read -283.2 ps at SS, and
-  -88.7 ps (TNS -5,818 ps) after the stage's repair, with the macro read
-  timed at 356 ps. The detailed router still had 177 markers after pass 13
-  of 20, nearly all on M6 and below over the global counter pair, when this
-  was committed.
+- setup at SS misses by 0.061 ps on one endpoint of 14,498
+  (`head_select[54]` to `u_commit.train_slot[1]`), with every macro read
+  timed at its SS scaling (an estimate, since the scaled view rests on the
+  kit's typical one); hold is met at +0.555 ps;
+- the router left 19 markers, all at the inner corner: in the 1.09 um slot
+  between `u_lp_bank3`'s back and the notch edge, where the cache pins
+  beside the corner enter, and along `u_gct0`'s back edge. Their 9 shorts
+  are LVS's failure.
 
-So no sign-off check after placement has been run on a layout of the current
-design, and `signoff/pending` holds setup at SS and routing with these
-figures. Every timing figure through a macro rests on the scaled typical view
-and is an estimate.
+`signoff/pending` holds the three with these figures. The views stage then
+stopped on the early model's check (the late model's clock-to-output at
+`ic_ptr_addr[11]` is 5.5 ps below the block's at 1.44 fF, against a bound of
+5 ps), so no hand-off was written for the current design. The sign-off run
+and the own checks ran by hand in the same build, and the own checks
+passed. `make signoff` now runs the views, the sign-off command and the own
+checks each whatever the others gave, so from a clean checkout it gives
+these verdicts (not run as a whole in that form). Runs r17 and r18
+(`runs/r17_route_overflow.rst`, `runs/r18_route.rst`) stopped in routing
+with the counter pairs back to back.
 
 **RTL freeze**: `rtl/` was frozen at commit 36321b1 and changed once since,
 in `bpu_ring` at b4f80c4 (the ring-reset capture).
+
+![Placed block, run r19 (current design)](runs/keelung_bpu_r19_placed.png)
 
 ![Routed block, run r12 (release 1.1)](runs/keelung_bpu_routed.png)
 
@@ -45,28 +57,26 @@ in `bpu_ring` at b4f80c4 (the ring-reset capture).
 
 Outline: 177.552 x 111.240 um with a notch of 88.776 x 55.620 um at the upper
 right, from (88.776, 55.620); die 19,751 um2, core of the L 14,194 um2.
-Figures are from release 1.1's build, run r12 (`runs/r12_release.rst`),
-unless the row names another run. Run r12 timed the macro from its typical
-view under a 10% derate at every corner, so its timing figures are estimates
-of a model that the constraints have replaced, and they stand here only until
-a layout of the current design is signed off.
+Figures are from run r19 (`runs/r19_counter_pairs.rst`), the current design,
+unless the row names release 1.1's run r12. Every timing figure through a
+macro rests on its scaled typical view and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | **not met**: -88.7 ps at SS (TNS -5,818 ps) on the global route after repair, macro read at its SS scaling (estimate); release 1.1: +15.0 ps with the old macro model | r18 (flow); r12 (sign-off) |
-| hold, 8 ps uncertainty | met at SS, TT and FF | +3.6 ps at FF in func, shift and bist (sign-off) | r12 |
-| clock slew at the clock pins of registers | at most 60 ps at TT (sign-off) | 53.9 ps at TT, 0 pins over 60 (run r11: 70.6 ps); at SS 62.5 ps on two flops and 67.9 ps on the macros' clock pins, not judged by sign-off | r12, `make clock-slew` |
-| macro clock | 10 to 65 ps ahead of the flops at SS, aimed at 30 (plan, corrected from about 30 ps) | 12.8 to 59.7 ps ahead at SS (func); the plan's Clocks section gives the reason for the range | r12, `make clock-slew` |
+| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | **not met**: -0.061 ps at SS on one endpoint of 14,498 (sign-off), macro read at its SS scaling; the flow's last round read -0.1 ps | r19 |
+| hold, 8 ps uncertainty | met at SS, TT and FF | +0.555 ps (sign-off, worst of all modes and corners) | r19 |
+| clock slew at the clock pins of registers | at most 60 ps at TT (sign-off) | 52.7 ps at TT, 0 pins over 60; at SS 68.5 ps on `u_lp_bank1`'s clock pin and 22 pins over 60, not judged by sign-off | r19, `make clock-slew` |
+| macro clock | 10 to 65 ps ahead of the flops at SS, aimed at 30 (plan, corrected from about 30 ps) | **not met**: 66.3 ps ahead (`u_lp_bank1`) to 1.8 ps behind (`u_lp_bank0`) at SS in func; not judged by sign-off | r19, `make clock-slew` |
 | throughput of the sustained workload | 1000 fetch blocks per kcycle | 1000 | bench `+test=workload` |
 | queue entries | 32 to 56, planned 40 | 56 (largest accepted, see below) | r01, r02 |
-| placed cells | about 50,000 (estimate) | 30,431 placed; 34,597 in the final layout, 2,219 of them hold buffers; planned size corrected to about 31,000 | r04, r12 |
-| utilization over the L | 54% at RTL freeze | 53.8% at synthesis, 57.5% placed, 60.2% final | r12 |
-| scan | 16 chains within one flop, lockup latch at each clock change | 16 chains of 399 and 400 flops, 2 lockup latches, 94 flops left out (`tck` and reset synchronizers); shift simulation through all chains (`make checks`, see below) | r12 |
-| SLVT share | at most 35% of cells | 8.5% (`scripts/vt_mix.py`) | r12 |
-| BIST through the TAP | pass within 5,000 core cycles | done 882 core cycles after the start, all 11 pass (`scripts/bist_tap.sh`, and again from the hand-off folder) | r12 |
-| static IR drop | 3% per rail at 1.25 times the power of a loop that reads and writes every macro each cycle | VDD 1.52%, VSS 1.73% at the workload's 26.7 mW, so 1.90% and 2.17% at 1.25 times; at full macro activity (run r09, estimate) 2.02% and 2.33% at 1.25 times | r12; full activity on r09 (`make macro-ir`) |
-| power of the sustained workload | in the limits | 26.7 mW (macros counted at 1.5 mW each) | r12 |
-| mutants caught | sign-off's draw | 30 of 30, 20 of 20 in control logic | r12 (sign-off) |
+| placed cells | about 50,000 (estimate) | 30,974 placed; planned size corrected to about 31,000 | r19 |
+| utilization over the L | 54% at RTL freeze | 58.0% placed | r19 |
+| scan | 16 chains within one flop, lockup latch at each clock change | 16 chains of 399 and 400 flops, 2 lockup latches, 94 flops left out (`tck` and reset synchronizers); shift simulation through all chains (`make checks`, see below) | r19 |
+| SLVT share | at most 35% of cells | 9.6% (`scripts/vt_mix.py`) | r19 |
+| BIST through the TAP | pass within 5,000 core cycles | done 882 core cycles after the start, all 11 pass (`scripts/bist_tap.sh`; from a hand-off folder in run r12 only) | r19 |
+| static IR drop | 3% per rail at 1.25 times the power of a loop that reads and writes every macro each cycle | sign-off's IR check passed, 2.24%; release 1.1: VDD 1.52%, VSS 1.73% at the workload's power, and at full macro activity (run r09, estimate) 2.02% and 2.33% at 1.25 times | r19 (sign-off); r12, r09 |
+| power of the sustained workload | in the limits | 26.76 mW (macros counted at 1.5 mW each) | r19 |
+| mutants caught | sign-off's draw | 30 of 30, 20 of 20 in control logic (one more judged equivalent) | r19 (sign-off) |
 
 Trial synthesis gave half the estimated cell count, so the queue uses the
 largest size the specification accepts, and the plan states the corrected
@@ -177,8 +187,20 @@ HOME in 10 min 1 s, beside run r18's detailed route.
 - `scripts/check_floorplan.py` on the placed database (utilization over the
   L, notch keep-out, pin sides, macro orientation, routing layers).
 
-Outside CI, release 1.1's build (run r12), all in one `make signoff`, with
-the macro's old model:
+Outside CI, on run r19's final database (the current design), by hand in
+its build (`runs/r19_counter_pairs.rst`):
+
+- `signoff run --record -j 8`: SIGNOFF FAIL, LVS failing on 9 shorts and
+  routing and slack open (`runs/r19_signoff_summary.txt`, figures in
+  `runs/signoff.csv`); the three stand in `signoff/pending`.
+- `make -k flow-check flow-scan-check checks checks-bad`: all passed, each
+  `-bad` case failing as planted.
+- `make flow-views` stopped on the early model's check (5.5 ps against a
+  bound of 5 ps at `ic_ptr_addr[11]`), so `make handoff` and the
+  integrator's checks did not run.
+
+Release 1.1's build (run r12), all in one `make signoff`, with the macro's
+old model:
 
 - `signoff run --record -j 8` on the final database: SIGNOFF PASS
   (`runs/r12_signoff_summary.txt`, written by `scripts/signoff_summary.py`
