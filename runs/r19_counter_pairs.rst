@@ -169,3 +169,14 @@ endpoint above.
 Not run in this build: the hand-off views after the early model's check, the
 hand-off folder and its checks, ``make hold-classes``, ``make
 macro-activity``, ``make macro-ir``, and ``signoff run --release``.
+
+A mend of the 19 markers on the routed block was tried by hand after the
+sign-off, with a probe script outside the flow: the wires of the 23 nets
+that the markers name and of the nets on cells within 2 um of a marker
+destroyed, and the detailed router run among the wires of all other nets.
+Its first two tries stopped in pass 0 on scan-enable pins without an access
+point (``DRT-1231`` on the SE pins of ``head_select[55]`` and
+``g_entry[55].value[38]``, nets it had not touched); with those nets' wires
+destroyed as well, the third try went from 305 markers to 38 in five passes
+and stayed at 38 in the sixth, against the 19 it started from, so it was
+stopped and nothing of it entered the flow.

@@ -174,8 +174,8 @@ round, see there).
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of 0108b82 with an empty
-HOME in 10 min 1 s, beside run r18's detailed route.
+`make ci` (what CI runs) passed from a clean clone of c627f9c with an empty
+HOME in 6 min 29 s.
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
