@@ -177,6 +177,6 @@ destroyed, and the detailed router run among the wires of all other nets.
 Its first two tries stopped in pass 0 on scan-enable pins without an access
 point (``DRT-1231`` on the SE pins of ``head_select[55]`` and
 ``g_entry[55].value[38]``, nets it had not touched); with those nets' wires
-destroyed as well, the third try went from 305 markers to 38 in five passes
-and stayed at 38 in the sixth, against the 19 it started from, so it was
+destroyed as well, the third try went from 305 markers to 38 in four passes
+and stayed at 38 in the fifth, against the 19 it started from, so it was
 stopped and nothing of it entered the flow.
