@@ -19,7 +19,7 @@ ring reset (commit b4f80c4), and the documents close the gaps of a review
 of release 1.2.
 
 Run r19 (`runs/r19_counter_pairs.rst`) is the first layout of the current
-design that reached sign-off. It is `make signoff` in a clean clone with
+design that reached sign-off. It was built by `make signoff` in a clean clone with
 the counter pairs facing each other around shared pin channels (stages to
 `11_route` at a1b2064, the rounds on extracted parasitics at dd947c0 and
 9164a4c, resumed in the same build; the record says how). On its final
@@ -49,9 +49,10 @@ with the counter pairs back to back.
 **RTL freeze**: `rtl/` was frozen at commit 36321b1 and changed once since,
 in `bpu_ring` at b4f80c4 (the ring-reset capture).
 
-![Placed block, run r19 (current design)](runs/keelung_bpu_r19_placed.png)
+![Routed block, run r19 (current design, not signed off; written by flow/stages/image.py in the final stage)](runs/keelung_bpu_r19_routed.png)
 
-![Routed block, run r12 (release 1.1)](runs/keelung_bpu_routed.png)
+Run r19's placed block is in `runs/keelung_bpu_r19_placed.png`, release
+1.1's routed block (run r12) in `runs/keelung_bpu_routed.png`.
 
 ## Targets and results
 
@@ -96,7 +97,8 @@ Release 1.1 is commit 4d2cc92, built by run r12, and is **signed off**:
 `make signoff` from a clean clone gave SIGNOFF PASS, and `signoff run
 --release -j 8` on the same checkout and database afterwards gave SIGNOFF PASS
 with 30 checks passed (the record check compared the figures with
-`runs/signoff.csv`). Later commits change records and documents only.
+`runs/signoff.csv` as it stood at that commit; the file now holds run r19's
+figures).
 
 - Closed since run r11: clock slew (53.9 ps at TT, 70.6 before), by a leaf
   split on the routed block and a hold-only round after it.
