@@ -35,14 +35,17 @@ passed, LVS failed on 9 shorts, and routing and slack are open:
   beside the corner enter, and along `u_gct0`'s back edge. Their 9 shorts
   are LVS's failure.
 
-`signoff/pending` holds the three with these figures. The views stage then
+`signoff/pending` holds the three with these figures; with the LVS row,
+which the run did not yet have, the same results read SIGNOFF OPEN (every
+failure pending), which is still not signed off. The views stage then
 stopped on the early model's check (the late model's clock-to-output at
 `ic_ptr_addr[11]` is 5.5 ps below the block's at 1.44 fF, against a bound of
 5 ps), so no hand-off was written for the current design. The sign-off run
 and the own checks ran by hand in the same build, and the own checks
 passed. `make signoff` now runs the views, the sign-off command and the own
-checks each whatever the others gave, so from a clean checkout it gives
-these verdicts (not run as a whole in that form). Runs r17 and r18
+checks each whatever the others gave, so from a clean checkout it should
+give these verdicts and fail on the views and the hand-off (not run as a
+whole in that form). Runs r17 and r18
 (`runs/r17_route_overflow.rst`, `runs/r18_route.rst`) stopped in routing
 with the counter pairs back to back.
 
