@@ -24,7 +24,7 @@ flow-stitch: $(FLOW_DB)/9_stitch.odb
 flow-repair: $(FLOW_DB)/10_repair.odb
 flow-route: $(FLOW_DB)/11_route.odb
 flow-eco: $(FLOW_DB)/12_eco.odb
-flow-clock: $(FLOW_DB)/12_clock_hold.odb
+flow-clock: $(FLOW_DB)/12_vt_eco.odb
 flow-final: $(FLOW_DB)/final.odb
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_DB)/7_place.odb FORCE
@@ -41,8 +41,10 @@ $(FLOW_STAMPS)/clock.sha: $(FLOW_DB)/12_eco.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/stages/clock_eco.tcl flow/stages/route_again.tcl)
 $(FLOW_STAMPS)/clock_hold.sha: $(FLOW_DB)/12_clock.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/clock.sha flow/stages/eco.tcl scripts/clock_slew.tcl flow/stages/route_again.tcl)
-$(FLOW_STAMPS)/finish.sha: $(FLOW_DB)/12_clock_hold.odb FORCE
-	$(call stamp,$(FLOW_STAMPS)/clock_hold.sha flow/stages/finish.tcl flow/stages/image.py)
+$(FLOW_STAMPS)/vt_eco.sha: $(FLOW_DB)/12_clock_hold.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/clock_hold.sha flow/stages/vt_eco.tcl)
+$(FLOW_STAMPS)/finish.sha: $(FLOW_DB)/12_vt_eco.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/vt_eco.sha flow/stages/finish.tcl flow/stages/image.py)
 
 # Clock trees
 $(FLOW_DB)/8_cts.odb: $(FLOW_STAMPS)/cts.sha
@@ -107,6 +109,13 @@ $(FLOW_DB)/12_clock_hold.odb: $(FLOW_STAMPS)/clock_hold.sha | $(MACRO_VIEWS)
 		openroad -no_init -threads $(FLOW_THREADS) -exit scripts/clock_slew.tcl > $(FLOW_LOGS)/12_clock_hold_slew.log 2>&1 \
 		|| (tail -5 $(FLOW_LOGS)/12_clock_hold_slew.log; rm -f $@; exit 1)
 	grep "^clock_slew:" $(FLOW_LOGS)/12_clock_hold_slew.log
+
+# Vt swaps on the worst setup paths of the routed block, with no reroute (vt_eco.tcl)
+$(FLOW_DB)/12_vt_eco.odb: $(FLOW_STAMPS)/vt_eco.sha | $(MACRO_VIEWS)
+	$(OPENROAD_RUN) flow/stages/vt_eco.tcl > $(FLOW_LOGS)/12_vt_eco.log 2>&1 \
+		|| (grep -E "rror|vt_eco:" $(FLOW_LOGS)/12_vt_eco.log | tail -20; rm -f $@; exit 1)
+	grep "^vt_eco:" $(FLOW_LOGS)/12_vt_eco.log
+	$(call mode_timing,12_vt_eco)
 
 # Final database, DEF, netlist, GDS and picture
 $(FLOW_DB)/final.odb: $(FLOW_STAMPS)/finish.sha

@@ -1,6 +1,6 @@
 # Final database, DEF, netlist and GDS of the routed block
 
-read_db $::env(FLOW_DB)/12_clock_hold.odb
+read_db $::env(FLOW_DB)/12_vt_eco.odb
 set block [ord::get_db_block]
 set design [$block getName]
 set final $::env(FLOW_DB)/final
