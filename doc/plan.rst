@@ -934,7 +934,12 @@ slow and fast corners together under the flow's constraints, which leave
    TT are split on the routed block and every net is routed again with 5
    passes (stage ``12_clock``), and a last round under the flow's
    constraints repairs setup and hold and routes every net with 20 passes
-   (``12_clock_hold``), whether or not it found anything to repair.
+   (``12_clock_hold``), whether or not it found anything to repair;
+4. on that routed block, while setup at SS is under 5 ps, every logic cell
+   on the worst path moves one threshold down, RVT to LVT or LVT to SLVT
+   (``12_vt_eco``). The kit's flavors of a cell share its outline and pins,
+   so nothing is routed again and the last round's extraction stands; the
+   stage stops if hold at FF falls below zero.
 
 The rounds before the last one stop at 5 passes because each round routes
 every net again, so their markers never reach the final database; in run

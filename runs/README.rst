@@ -209,10 +209,10 @@ this file.
      - -
      - -
    * - ``r19_counter_pairs``
-     - a1b2064 to 11_route, dd947c0 and 9164a4c for the rounds (``make signoff``, resumed in its build); sign-off by hand
-     - clean clone with the counter pairs face to face: global route without overflow (25 extra iterations), setup +26.3 ps after its repair; routed, rounds on extracted parasitics, final database; SIGNOFF FAIL (lvs; routing and slack open); views stopped on the early model's check
-     - -0.061 (sign-off, one endpoint)
-     - -0.061
+     - a1b2064 to 11_route, dd947c0 and 9164a4c for the rounds, 605d6ae for the Vt swaps on (``make signoff``, resumed in its build)
+     - clean clone with the counter pairs face to face: global route without overflow (25 extra iterations), setup +26.3 ps after its repair; routed, rounds on extracted parasitics, Vt swaps, final database; sign-off: timing met, routing and LVS open (SIGNOFF FAIL on the stale setup row, then removed); views stopped on the early model's check
+     - +5.156 (sign-off; -0.061 before the Vt swaps)
+     - 0
      - +0.555 (sign-off)
      - 0
      - 19 router markers at the inner corner; 9 shorts (LVS)

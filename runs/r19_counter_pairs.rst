@@ -180,3 +180,30 @@ point (``DRT-1231`` on the SE pins of ``head_select[55]`` and
 destroyed as well, the third try went from 305 markers to 38 in four passes
 and stayed at 38 in the fifth, against the 19 it started from, so it was
 stopped and nothing of it entered the flow.
+
+Vt swaps on the routed block (605d6ae, stage ``12_vt_eco``, made by ``make
+signoff`` in the same build, which then ran the final stage, the views, the
+sign-off command and the own checks)::
+
+    vt_eco: before       slow setup     -0.1 ps  tns       -0.1 ps  hold     7.1 ps
+    vt_eco: _51784_ AOI21x1_ASAP7_75t_R to AOI21x1_ASAP7_75t_L
+    ...                                                       (11 cells, one Vt step each)
+    vt_eco: after        slow setup      5.2 ps  tns        0.0 ps  hold     7.1 ps
+    vt_eco: after        fast setup    174.3 ps  tns        0.0 ps  hold     0.6 ps
+    timing: shift fast setup   4609.8 ps  tns        0.0 ps  hold     7.2 ps
+
+The kit's flavors of a cell share its outline and pins, so nothing was
+routed again. The views stopped on the same early model check as before.
+Sign-off (``runs/r19_signoff_summary.txt`` is this run's excerpt, and
+``runs/signoff.csv`` its figures)::
+
+    FAIL  slack        63 of 64 items passed
+            fail pending/*: nothing fails under the pending row keelung_bpu:slack: remove the row
+    OPEN  routing      4 of 14 items passed
+    OPEN  lvs          6 of 7 items passed
+    SIGNOFF FAIL keelung_bpu (not signed off): 26 passed; failed: slack; open: routing, lvs
+    figures: ... setup_slack_ns=0.005156 hold_slack_ns=0.000555 ... power_mw=26.759 ...
+
+Setup is met at +5.156 ps at SS, hold at +0.555 ps. The setup row of
+``signoff/pending`` was then removed, so the same results read SIGNOFF OPEN
+(routing and LVS pending): not signed off.

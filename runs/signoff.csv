@@ -10,8 +10,8 @@ keelung_bpu,exceptions,20
 keelung_bpu,hold_slack_ns,0.000555
 keelung_bpu,max_delays_ns,15.111
 keelung_bpu,period_ns,1.111
-keelung_bpu,power_mw,26.7591
-keelung_bpu,setup_slack_ns,-6.1e-05
+keelung_bpu,power_mw,26.7594
+keelung_bpu,setup_slack_ns,0.005156
 keelung_bpu,synth_cells,31909
 keelung_bpu,timed_endpoints,43879
 keelung_bpu,wire_length_um,432651

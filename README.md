@@ -19,33 +19,30 @@ ring reset (commit b4f80c4), and the documents close the gaps of a review
 of release 1.2.
 
 Run r19 (`runs/r19_counter_pairs.rst`) is the first layout of the current
-design that reached sign-off. It was built by `make signoff` in a clean clone with
-the counter pairs facing each other around shared pin channels (stages to
-`11_route` at a1b2064, the rounds on extracted parasitics at dd947c0 and
-9164a4c, resumed in the same build; the record says how). On its final
-database `signoff run --record -j 8` gave **SIGNOFF FAIL**: 26 checks
-passed, LVS failed on 9 shorts, and routing and slack are open:
+design that reached sign-off. It was built by `make signoff` in a clean clone
+with the counter pairs facing each other around shared pin channels (stages
+to `11_route` at a1b2064, the rounds on extracted parasitics at dd947c0 and
+9164a4c, the Vt swaps and everything after them at 605d6ae, resumed in the
+same build; the record says how). Its last `signoff run --record -j 8`, run
+by that make, gave SIGNOFF FAIL with 26 checks passed:
 
-- setup at SS misses by 0.061 ps on one endpoint of 14,498
-  (`head_select[54]` to `u_commit.train_slot[1]`), with every macro read
-  timed at its SS scaling (an estimate, since the scaled view rests on the
-  kit's typical one); hold is met at +0.555 ps;
-- the router left 19 markers, all at the inner corner: in the 1.09 um slot
-  between `u_lp_bank3`'s back and the notch edge, where the cache pins
-  beside the corner enter, and along `u_gct0`'s back edge. Their 9 shorts
-  are LVS's failure.
+- timing is met: setup +5.156 ps at SS and hold +0.555 ps, with every macro
+  read timed at its SS scaling (an estimate, since the scaled view rests on
+  the kit's typical one). The only slack item that failed was the pending
+  row for setup, which nothing failed under any more; that row is removed,
+  so the same results now read SIGNOFF OPEN, which is still not signed off;
+- routing and LVS are open: the router left 19 markers, all at the inner
+  corner, in the 1.09 um slot between `u_lp_bank3`'s back and the notch
+  edge, where the cache pins beside the corner enter, and along `u_gct0`'s
+  back edge. Their 9 shorts are LVS's failure. `signoff/pending` holds both
+  with these figures.
 
-`signoff/pending` holds the three with these figures; with the LVS row,
-which the run did not yet have, the same results read SIGNOFF OPEN (every
-failure pending), which is still not signed off. The views stage then
-stopped on the early model's check (the late model's clock-to-output at
-`ic_ptr_addr[11]` is 5.5 ps below the block's at 1.44 fF, against a bound of
-5 ps), so no hand-off was written for the current design. The sign-off run
-and the own checks ran by hand in the same build, and the own checks
-passed. `make signoff` now runs the views, the sign-off command and the own
-checks each whatever the others gave, so from a clean checkout it should
-give these verdicts and fail on the views and the hand-off (not run as a
-whole in that form). Runs r17 and r18
+The views stage stopped on the early model's check (the late model's
+clock-to-output at `ic_ptr_addr[11]` is 5.5 ps below the block's at 1.44 fF,
+against a bound of 5 ps), so no hand-off was written for the current design,
+and `make signoff` fails on the views and the hand-off. The own checks passed
+(`make -k flow-check flow-scan-check checks checks-bad`, by hand on the
+database before the Vt swaps, and again by that make). Runs r17 and r18
 (`runs/r17_route_overflow.rst`, `runs/r18_route.rst`) stopped in routing
 with the counter pairs back to back.
 
@@ -67,7 +64,7 @@ macro rests on its scaled typical view and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | **not met**: -0.061 ps at SS on one endpoint of 14,498 (sign-off), macro read at its SS scaling; the flow's last round read -0.1 ps | r19 |
+| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | met: +5.156 ps at SS (sign-off), macro read at its SS scaling (estimate); -0.061 ps before the Vt swaps of stage `12_vt_eco` | r19 |
 | hold, 8 ps uncertainty | met at SS, TT and FF | +0.555 ps (sign-off, worst of all modes and corners) | r19 |
 | clock slew at the clock pins of registers | at most 60 ps at TT (sign-off) | 52.7 ps at TT, 0 pins over 60; at SS 68.5 ps on `u_lp_bank1`'s clock pin and 22 pins over 60, not judged by sign-off | r19, `make clock-slew` |
 | macro clock | 10 to 65 ps ahead of the flops at SS, aimed at 30 (plan, corrected from about 30 ps) | **not met**: 66.3 ps ahead (`u_lp_bank1`) to 1.8 ps behind (`u_lp_bank0`) at SS in func; not judged by sign-off | r19, `make clock-slew` |
@@ -192,12 +189,14 @@ HOME in 6 min 29 s.
 - `scripts/check_floorplan.py` on the placed database (utilization over the
   L, notch keep-out, pin sides, macro orientation, routing layers).
 
-Outside CI, on run r19's final database (the current design), by hand in
-its build (`runs/r19_counter_pairs.rst`):
+Outside CI, on run r19's final database (the current design), in its build
+(`runs/r19_counter_pairs.rst`):
 
-- `signoff run --record -j 8`: SIGNOFF FAIL, LVS failing on 9 shorts and
-  routing and slack open (`runs/r19_signoff_summary.txt`, figures in
-  `runs/signoff.csv`); the three stand in `signoff/pending`.
+- `signoff run --record -j 8`, run by `make signoff` after the Vt swaps:
+  SIGNOFF FAIL on the setup row of `signoff/pending`, which nothing failed
+  under any more and which is now removed; routing and LVS open
+  (`runs/r19_signoff_summary.txt`, figures in `runs/signoff.csv`). Before the
+  swaps, by hand: setup -0.061 ps, LVS failed.
 - `make -k flow-check flow-scan-check checks checks-bad`: all passed, each
   `-bad` case failing as planted.
 - `make flow-views` stopped on the early model's check (5.5 ps against a
@@ -239,7 +238,7 @@ and Python from Debian where missing.
 | `make views` | the register-file macro's views at SS, TT and FF, scaled from the kit's typical view (`scripts/macro_views.py`, factors in `build/views/macro_scale.txt`) |
 | `make function` | lock, design, bench, coverage and mutants through `signoff` |
 | `make flow-place` | ORFS synthesis, then our floorplan, macro, pin, grid, scan-swap and placement stages |
-| `make flow-cts flow-stitch flow-repair flow-route flow-eco flow-clock flow-final` | clock trees, scan chains, repair, routing with repair on the global route, repair on extracted parasitics and routing again, clock leaf split and hold round on the routed block, final database and GDS |
+| `make flow-cts flow-stitch flow-repair flow-route flow-eco flow-clock flow-final` | clock trees, scan chains, repair, routing with repair on the global route, repair on extracted parasitics and routing again, clock leaf split and last round on the routed block, Vt swaps on the worst setup paths, final database and GDS |
 | `make flow-views` | hand-off views: abstract, late and early Liberty (SS, TT, FF) and SPEF per corner, SDC by mode, netlist, GDS |
 | `make handoff` | the integrator's folder with its manifest (`doc/integration.rst`) |
 | `make handoff-place handoff-test handoff-lib-check` | the integrator's checks on that folder: placement around a tag-array stand-in, scan and BIST from the folder alone, models against the block; each `-bad` target must fail |
