@@ -42,7 +42,7 @@ clock-to-output at `ic_ptr_addr[11]` is 5.5 ps below the block's at 1.44 fF,
 against a bound of 5 ps), so no hand-off was written for the current design,
 and `make signoff` fails on the views and the hand-off. The own checks passed
 (`make -k flow-check flow-scan-check checks checks-bad`, by hand on the
-database before the Vt swaps, and again by that make). Runs r17 and r18
+database before the Vt swaps, and again by that make after them). Runs r17 and r18
 (`runs/r17_route_overflow.rst`, `runs/r18_route.rst`) stopped in routing
 with the counter pairs back to back.
 
@@ -176,8 +176,8 @@ round, see there).
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of c627f9c with an empty
-HOME in 6 min 29 s.
+`make ci` (what CI runs) passed from a clean clone of 7694334 with an empty
+HOME in 6 min 20 s.
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
