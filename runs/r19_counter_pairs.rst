@@ -22,6 +22,8 @@ the stages whose inputs changed ran again:
 - 9164a4c: ``12_clock`` onward. The second setup round is gone, the last
   round (``12_clock_hold``) repairs setup and hold, and the router's retry
   is out again.
+- 605d6ae: the Vt swaps (``12_vt_eco``), the final database, the views, the
+  sign-off command and the own checks, all by ``make signoff``.
 
 Between dd947c0 and 9164a4c ``flow/stages/eco.tcl`` changed only in the
 step that destroys every wire and calls the router (moved into
