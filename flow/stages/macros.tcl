@@ -42,8 +42,12 @@ set pin_channel 10.0
 set back_gap 1.08
 
 # The macro's pins are all on its left edge, so R0 faces left and MY faces right.
-# Line predictor: 2 x 2 against the vertical notch edge, straddling the corner row, pins into a central channel
-set right_x [expr {$corner_x - $macro_width}]
+# Line predictor: 2 x 2 by the vertical notch edge, straddling the corner row, pins into a central channel.
+# The right column's back stands 5.4 um from the notch edge. With 1.09 um there (run r19) the strip had no rows,
+# so the pointer outputs' buffers sat in the corner channel, and their wires met the cache returns' wires
+# in the strip's mouth, where the last route left 12 of its 19 markers.
+set notch_strip 5.4
+set right_x [expr {$width / 2 - $notch_strip - $macro_width}]
 set left_x [expr {$right_x - $lp_channel - $macro_width}]
 # The cluster stands 10 um above its symmetric place across the corner row, so the lower pair leaves
 # 28 um of rows beneath it for the wires from the upright to the far leg. Over a macro only M6 runs horizontally.
