@@ -152,16 +152,17 @@ Second review
 Review of the frozen-table change
 ---------------------------------
 
-The frozen-table mode of release 1.2 (chooser code 3) was reviewed by a
-reviewer who had no part in it, working from the requirements, the changed
-chapters and the reference model with the change. F8 and F9 concern
-release 1.1 behaviour that the review met on the way. They were found and
-not fixed, since the RTL gives a defined outcome, and the chapters now state
-it. The cases named ``freeze_*`` are the model's cases for code 3, which the
-ECO's bench run ``+test=freeze`` compares exactly, after its own timed part.
-On release 1.1's RTL all three fail soon after the switch into code 3
-(blocks 413, 53 and 207), as they must; with the ECO's RTL patch they pass
-(*Keelung-BPU verification*, section Frozen tables).
+The frozen-table mode of release 1.2 (chooser code 3), which the current
+design does not have, was reviewed by a reviewer who had no part in it,
+working from the requirements, the changed chapters and the reference model
+with the change. F8 and F9 concern release 1.1 behaviour that the review met
+on the way. They were found and not fixed, since the RTL gives a defined
+outcome, and the chapters now state it. The cases named ``freeze_*`` are the
+model's cases for code 3, which the ECO's bench run ``+test=freeze`` compares
+exactly, after its own timed part. On release 1.1's RTL all three fail soon
+after the switch into code 3 (blocks 413, 53 and 207), as they must; with the
+ECO's RTL patch they pass (*Keelung-BPU verification*, section Frozen
+tables).
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +181,9 @@ On release 1.1's RTL all three fail soon after the switch into code 3
        gates only the buffer fill still predicts from ``L[fold(h')]``.
      - medium
      - In code 3 both bypass sources are off, the compare with blocks
-       between F1 and F3 and the row buffer, and F1 reads the macro. The
-       plan's "Local history" and "Bad way" carry the code-3 exception.
+       between F1 and F3 and the row buffer, and F1 reads the macro.
+       Release 1.2's plan carries the code-3 exception in "Local history"
+       and "Bad way".
      - bench run ``+test=freeze``: the loop back to back and spaced out
        must give one outcome (the bench cannot see whether the two counters
        really differ)
@@ -247,7 +249,8 @@ On release 1.1's RTL all three fail soon after the switch into code 3
        cause, nor that the code at the commit decides, not the code at the
        flush.
      - low
-     - Both stated under "Retire port" and "Frozen tables".
+     - Both stated under "Retire port" and "Frozen tables" in release 1.2's
+       interface.
      - ``freeze_move`` (one refetch flush on each visit of the moved line)
    * - F8
      - A commit in the cycle after a taken mispredict at another slot seemed

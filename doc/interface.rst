@@ -329,11 +329,10 @@ A retire flush drops every allocated entry and every block in flight, restores
 the global history from the last committed block, and redirects fetch to the
 target. With ``rt_flush_refetch`` the line-predictor pointer of the last
 committed block is rewritten, at the next commit, to name the target's block
-with the way that the cache returned for it, whatever its hysteresis. The
-mode at that commit decides whether the rewrite is made (see "Frozen
-tables"), not the mode at the flush. After reset, and after BIST, fetch
-starts only with a retire flush once ``rt_ready`` is high; the predictor
-ignores every other input of these ports until then.
+with the way that the cache returned for it, whatever its hysteresis. After
+reset, and after BIST, fetch starts only with a retire flush once
+``rt_ready`` is high; the predictor ignores every other input of these ports
+until then.
 
 Decode port
 -----------
@@ -348,34 +347,6 @@ instruction. Likewise, a block that reaches decode in the two cycles after
 ``rt_flush_valid`` was dropped by the flush and must be discarded. Decode attaches ``{entry index, slot}`` to each branch it sends to
 execute. The taken mask shows where the predictor expects the block to be
 left. A block that was overridden or that falls through has a zero mask.
-
-Frozen tables
--------------
-
-With chooser code 3 in the ring's mode register (see *Keelung-BPU test and
-control*, "Frozen tables", which also gives the transfer and its limits) the
-predictor's tables are frozen. Every port then behaves as with code 0, with
-the same protocol, latencies and priorities. Each pointer, decode mask and
-override is made from the table contents as they stood when the core took the
-code (or as a BIST run in code 3 left them, all zero), together with the
-speculative global history, which runs as with code 0. Commits, mispredicts,
-bad ways and flushes in code 3 change no table. So while the code holds, a
-block returned with the same address, way, entry slot and predecode, and
-fetched with the same global history, always gets the same successor pointer,
-decode mask and override. Three differences from code 0 can be seen at the
-ports:
-
-* A line-predictor row is never read again for a write, so the extra idle
-  cycle of "Timing of one block" does not occur.
-* A bad-way return redirects fetch as usual, but the line-predictor entry
-  keeps its pointer, so the same pointer can give a bad way each time fetch
-  follows it.
-* The first commit after a flush with ``rt_flush_refetch`` rewrites no
-  pointer when it is made in code 3, whatever the code at the flush. It
-  still clears the refetch cause, so no later commit makes the rewrite
-  either.
-
-Once the code leaves 3, the tables train again from the frozen contents.
 
 Requests that meet
 ------------------

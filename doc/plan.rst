@@ -245,9 +245,7 @@ counter ``G`` and chooser ``C``:
 
 * local prediction ``L[1]``, global prediction ``G[1]``;
 * the chooser picks global when ``C[1]`` is set; the ring can force local
-  (mode 1) or global (mode 2) for every slot, and mode 3 chooses as mode 0
-  with every table frozen (from release 1.2, see *Keelung-BPU test and
-  control*, "Frozen tables");
+  (mode 1) or global (mode 2) for every slot, and mode 3 chooses as mode 0;
 * slot ``s`` is predicted taken when predecode bit ``s`` is set, ``s`` is at
   or after the entry slot, and the chosen prediction is taken.
 
@@ -321,9 +319,7 @@ instead of the macro's (bypass), so a one-block loop sees every instance. An
 execute redirect writes the mispredicted block's history back as
 ``{E.local[14:0], b}``. No dropped block writes that entry after the repair.
 Whether a block dropped in its F3 cycle writes its own speculative history is
-free. Other wrong-path histories are not repaired. In
-chooser mode 3 neither write is made and neither bypass applies, so F1 always
-reads the macro (see *Keelung-BPU test and control*, "Frozen tables").
+free. Other wrong-path histories are not repaired.
 
 Branch-info queue
 -----------------
@@ -438,10 +434,6 @@ in the block address that the core receives, and the core's refetch flush
 then rewrites ``last``'s pointer without hysteresis, from the flush target's
 block and the way that the cache returned for it.
 
-In chooser mode 3 a commit makes none of these writes, and ``last`` still
-becomes E. The other writes that the mode stops are listed under "Frozen
-tables" in *Keelung-BPU test and control*.
-
 Bad way
 -------
 
@@ -473,8 +465,6 @@ redirect's block is off the committed path. It is looked up and allocated as
 usual, and the core discards it with a retire flush with the refetch cause,
 as for any block that does not follow the last committed block. The next
 commit then rewrites k's pointer.
-
-In chooser mode 3 step 1 is left out, and the other steps are made.
 
 Reset and ready
 ---------------
@@ -1004,8 +994,10 @@ for pin access (run ``r05_leaf_scan_route``).
 Table-freeze ECO
 ----------------
 
-Release 1.2 adds the frozen-table mode (chooser code 3, *Keelung-BPU test and
-control*, section Frozen tables) as an ECO on release 1.1's routed database.
+Release 1.2 adds a frozen-table mode (chooser code 3) as an ECO on release
+1.1's routed database. The current design does not have the mode, and the
+ECO's patches and scripts stay in the tree outside its build, to be run at
+commit b1dea31.
 The RTL, bench and model of release 1.1 stay as they are, so that ``make
 signoff`` still rebuilds that database. The change lives in four patches under
 ``eco/`` (model and cases, RTL, bench, and the bench's run list), and ``make

@@ -285,8 +285,7 @@ the shifts.
      - line predictor off: every pointer sequential
    * - 2:1
      - mode
-     - chooser: 0 tournament, 1 local only, 2 global only, 3 tournament with
-       the tables frozen (see "Frozen tables")
+     - chooser: 0 tournament, 1 local only, 2 global only, 3 tournament, as 0
    * - 3
      - status
      - update pending: a transfer to the core has not finished its handshake
@@ -402,6 +401,14 @@ the acknowledge, and the acknowledge falls when the core sees the request
 low. A falling request never loads the copy. Update pending (ring bit 3) is
 the request or the synchronized acknowledge.
 
+The idle signal that the core's side of the mode transfer sees is a register.
+The core therefore loads a new mode only at the end of a cycle whose previous
+cycle had no block in flight, an empty queue, and no table write waiting in a
+buffer or being made. In that cycle and the cycle of the load together at most
+two pointers are taken, and no entry is allocated, no commit is performed and
+no table write is caused. The chooser takes its code from the core's copy at
+F3.
+
 The core's idle register is cleared by the core's ``rst``, so the core never
 reports idle while it is held (reset, clear pass or BIST), nor in the first
 cycle after ``hold`` falls. A request that reaches the core during the clear
@@ -416,105 +423,6 @@ For example, to turn the line predictor off with the tournament chooser, we
 shift ``001`` into bits 2:0 and pulse ``ring_update``. About three ``clk``
 cycles later, or as soon as the core is idle, ``mode`` in the core becomes
 ``001``, and bit 3 reads 0 after about five ``ring_clk`` cycles more.
-
-Frozen tables
--------------
-
-Chooser code 3 (ring bits 2:1) predicts as code 0, tournament, but no
-functional write reaches any of the eleven macros while it is the core's
-mode. The tables keep the contents that they had when the core loaded the
-code, unless BIST runs, and every prediction is made from them. Release 1.1
-treats code 3 as a second code for tournament. The frozen mode is an ECO of
-release 1.2. Bit 0 combines with it as with the other codes, so ``111``
-freezes the tables with the line predictor off.
-
-.. list-table:: Macro writes in code 3
-   :header-rows: 1
-   :widths: 36 22 42
-
-   * - write
-     - macros
-     - in code 3
-   * - counter training at commit
-     - ``u_lct``, ``u_gct0..1``, ``u_cht0..1``
-     - not made
-   * - pointer training and hysteresis at commit
-     - ``u_lp_bank0..3``
-     - not made
-   * - refetch rewrite at the first commit after a refetch flush
-     - ``u_lp_bank0..3``
-     - not made, and that commit clears the refetch cause
-   * - bad-way clear of a pointer's valid bit
-     - ``u_lp_bank0..3``
-     - not made
-   * - speculative local history at F3
-     - ``u_lht0..1``
-     - not made
-   * - local-history repair on an execute redirect
-     - ``u_lht0..1``
-     - not made
-   * - BIST
-     - all eleven
-     - made as in every code
-   * - clear pass after a core reset
-     - all eleven
-     - made as in every code
-
-A write that is not made is dropped at its cause. It enters none of the write
-buffers (the two-entry buffers of the counter tables, the line predictor's
-write registers and the local-history row buffer), is never written later, and
-never makes the loop read a line-predictor row again. Everything else works as
-in code 0: lookup, the pointer check and override, the queue, resolution with
-its counter re-read, commit, the speculative global history with its
-checkpoint repair, and every port. A commit frees its entry, and its block
-becomes the last committed block, as in code 0. A bad-way return still marks
-the exit dropped, redirects fetch and restores the global history, but the
-pointer keeps its valid bit. The same pointer can therefore give a bad way
-every time fetch follows it, until the line is back in that way or the code
-changes.
-
-Bypass and status array
-^^^^^^^^^^^^^^^^^^^^^^^
-
-In code 3 a block's F1 takes its local history from the macro alone. Neither
-bypass of the plan's "Local history" applies: the compare with older blocks
-of the same index that are between F1 and F3 is switched off, and the
-local-history row buffer is empty, because the transfer waits for an idle
-core and no history enters the buffer while the code holds. Every instance
-of a block therefore reads the history that the block had when the tables
-froze, and a one-block loop predicts all its instances from one local
-counter, however closely they follow each other. For example, in a loop
-A to A in code 3 with A taken in cycles 0 and 1, the second instance is at
-F1 in cycle 2, while the first is at F2, and it uses ``L[fold(h)]`` of the
-frozen history ``h`` where code 0 would use that of the first instance's new
-history. We chose this over letting speculative histories pass to younger
-blocks and then dropping them, because the predictions then depend only on
-the frozen contents, the global history and the block.
-
-The status array is made of flops and works as in code 0. A mispredict marks
-its entry, a bad-way return sets the entry's exit dropped, and a taken
-mispredict at another slot re-reads that slot's counters from the frozen
-tables into the entry. The resolution check needs the mark and the dropped
-bit to judge later resolutions of the same entry, so neither can be left
-out. The re-read counters are used only to train, so they have no effect in
-code 3.
-
-Transfers into and out of code 3
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The idle signal that the core's side of the mode transfer sees is a register.
-The core therefore loads a new mode only at the end of a cycle whose previous
-cycle had no block in flight, an empty queue, and no table write waiting in a
-buffer or being made. In that cycle and the cycle of the load together at most
-two pointers are taken, and no entry is allocated, no commit is performed and
-no table write is caused. So no write caused under one code reaches a macro
-under the other. Each write follows the code of the core's mode register in
-the cycle of its cause: the commit for counter training, pointer training and
-the refetch rewrite, the block's F3 for the speculative local history, the
-F3 of the bad-way return (the cycle after ``ic_rsp_valid``, in which that
-return allocates nothing) for the bad-way clear, and the execute redirect for
-the local-history repair. The chooser and the bypass compare likewise follow
-the mode register at F3 and F1.
 
 .. list-table:: Requests that meet a transfer
    :header-rows: 1
@@ -539,36 +447,6 @@ the mode register at F3 and F1.
        drains, the core becomes idle and the mode loads with the pointer
        still on the port. The block reads its row from the macro when it is
        taken.
-   * - a refetch flush before the load into code 3
-     - The core can be idle with the refetch cause pending, for instance while
-       the cache stalls the flush's redirect pointer. The first commit, in
-       code 3, makes no rewrite and clears the cause, so no rewrite follows
-       after the code leaves 3 either.
-   * - a refetch flush in code 3 and the load out of it before the next
-       commit
-     - The first commit after the load makes the rewrite.
-   * - leaving code 3
-     - Training resumes from the frozen contents. The first commit after the
-       load trains the pointer of the last committed block by the plan's
-       rules, even when that block committed in code 3, starting from the
-       frozen pointer and the hysteresis read for the block at its F0.
-
-BIST and resets while frozen
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-BIST writes the macros as in every code and leaves every row zero. It holds
-the core in reset but does not reset the core's mode, so the core is still
-in code 3 afterwards, with every pointer invalid and every counter and local
-history 0. Fetch then runs on sequential pointers and predicts no taken
-branch until the code leaves 3. No mode is loaded during BIST or the clear
-pass. A transfer requested then loads after it, as "Mode transfer" gives.
-
-A core reset returns the core's mode to ``000``, as in every code, and the
-clear pass writes every row zero, so training starts from empty tables. The
-clear pass therefore never runs in code 3. A ring reset does not change the
-core's mode, so the core stays frozen while a capture reads ``000`` from the
-ring's mode register (see Resets). We write the mode again after a ring
-reset before relying on a capture.
 
 Clock gates
 -----------

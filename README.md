@@ -125,11 +125,11 @@ which the current layout replaces, so its patches and scripts (`eco/`,
 `scripts/eco_diff.py`, `scripts/eco_design.py` and
 `signoff/keelung_bpu_freeze*.toml`) stay in the tree outside the build and
 CI. They run at commit b1dea31 (`make eco-src eco-function eco-flow
-eco-signoff` there). The documents describe chooser code 3 with frozen
-tables, as release 1.2 has it, while `rtl/` keeps code 3 as a second code for
-tournament. Its latest whole sign-off is run
-r15's second make run at 621dce2 (`runs/r15_eco_make_runs.rst`; its reports
-went with the replaced machine, and the figures are those read off them):
+eco-signoff` there). The current design does not have the table-freeze
+mode, and its chooser code 3 is a second code for tournament. Release 1.2's
+latest whole sign-off is run r15's second make run at 621dce2
+(`runs/r15_eco_make_runs.rst`; its reports went with the replaced machine,
+and the figures are those read off them):
 
 - `signoff/keelung_bpu_freeze.toml`: SIGNOFF FAIL. Frozen (ports, pins, pin
   order, outline, clock tree, placement: 933 cells added, 699 removed, none
