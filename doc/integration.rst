@@ -312,15 +312,15 @@ In shift mode every core and ring port has 5000 ps at 100 MHz. Outside shift
 Timing models
 -------------
 
-Each corner has two models. The late model (``keelung_bpu_func_slow.lib``
-and so on) is written by ``write_timing_model`` and carries, for every
-output, the clock-to-output delay of the latest path, so the parent times
-setup with it. The early model (``keelung_bpu_func_slow_early.lib``) is the
-same model with each clock-to-output arc taken from the earliest path to that
-output, at every load of the arc's table (``scripts/early_model.py``, from
-delays that the views stage times in the model's own session). The parent
-times hold with it. Its setup and hold constraints at the inputs and its
-clock tree path arcs are those of the late model. In OpenSTA or OpenROAD the
+Each corner has two models, both made from ``write_timing_model``'s model of
+the block. The late model (``keelung_bpu_func_slow.lib`` and so on) carries,
+for every output, the clock-to-output delay of the latest path, so the parent
+times setup with it. The early model (``keelung_bpu_func_slow_early.lib``)
+carries the earliest path to each output instead, and the parent times hold
+with it. ``scripts/output_arcs.py`` writes both from delays that the views
+stage times in the model's own session at every load of the arc's table.
+Both models have the tool's setup and hold constraints at the inputs and its
+clock tree path arcs. In OpenSTA or OpenROAD the
 parent reads both for each of its corners::
 
     read_liberty -corner slow -max keelung_bpu_func_slow.lib
@@ -409,11 +409,25 @@ read 8.7 (``tdo``) to 17.4 ps (``scan_out``) high at SS on the same run.
 the SS late model in place of the early one, and passes only when the check
 fails on setup and on output hold respectively.
 
-At the smallest load of the tables (1.44 fF) ``write_timing_model``'s late
-arcs read up to 3.7 ps below the block's latest path at SS (2.3 at TT, 1.6 at
-FF), so setup on a lightly loaded output can be that much optimistic. At the
-other loads they lie within 0.5 ps of it. The early arcs are the block's
-earliest delays, or the late arc where that is lower.
+An output pin's capacitance in the models is the block's own wire from the
+output buffer to the pin, and the tables' load counts it, as the parent's
+tool adds it to the load that it sees. ``write_timing_model`` lumps that wire
+and leaves out its resistance, so its arcs come out early at large loads: on
+run ``r19_counter_pairs``'s database at SS by up to 9 ps at 46 fF and 17 ps
+at the tables' largest load (92 fF), on the pointer outputs, whose wires are
+longest. ``scripts/output_arcs.py`` moves
+each arc by its difference to the timed path at the same total load (late
+model: to the latest path where that is later, early model: to the earliest
+path). It stops when a tool's arc lies more than 1 ps after the latest path
+or more than 50 ps before it, which would mean the two count from different
+edges or corners. The views stage reads the parasitics again at each load,
+because OpenSTA kept some nets' reduced parasitics from the previous load
+when only the load changed (on that run ``ic_ptr_addr[11]`` read the same
+delay at 1.44 and 2.88 fF). On a copy of that run's final database, ``make
+handoff-lib-check`` read every output group of both models within 0.1 ps of
+the block at SS, TT and FF. ``make handoff-lib-check-bad`` moves the latest
+delays 10 ps earlier and 60 ps later and passes only when both stop the
+script.
 
 Test access
 -----------

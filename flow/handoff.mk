@@ -91,7 +91,7 @@ handoff-lib-check: $(HANDOFF)/keelung_bpu_manifest.tsv
 	exit $$status
 
 # The slow model read against the block at the fast corner, the late model standing in for the early one, and
-# an early model written from latest delays that the late model does not match
+# late models written from latest delays moved before and after the tool's arcs
 HANDOFF_LIB_BAD = $(HANDOFF_WORK)/lib_check_bad
 
 handoff-lib-check-bad: $(HANDOFF)/keelung_bpu_manifest.tsv
@@ -107,9 +107,12 @@ handoff-lib-check-bad: $(HANDOFF)/keelung_bpu_manifest.tsv
 		grep -q "decode_out .*hold.*FAIL$$" $(HANDOFF_LIB_BAD)/compare_late_as_early.log \
 		&& grep -q "^handoff_lib_compare: slow: FAIL$$" $(HANDOFF_LIB_BAD)/compare_late_as_early.log
 	@echo "handoff-lib-check-bad: the late arcs read as early ones failed on output hold as planted"
-	awk -F '\t' 'BEGIN { OFS = "\t" } NR > 1 && $$5 == "max" { $$7 += 10 } { print }' \
-		$(VIEWS)/keelung_bpu_func_slow_arrivals.tsv > $(HANDOFF_LIB_BAD)/slow_arrivals_late_10ps.tsv
-	python3 scripts/early_model.py $(VIEWS)/keelung_bpu_func_slow.lib $(HANDOFF_LIB_BAD)/slow_arrivals_late_10ps.tsv $(HANDOFF_LIB_BAD)/slow_early.lib \
-		> $(HANDOFF_LIB_BAD)/early_model.log 2>&1; status=$$?; cat $(HANDOFF_LIB_BAD)/early_model.log; \
-		test $$status -ne 0 && grep -q "^early_model: .* latest path .* model" $(HANDOFF_LIB_BAD)/early_model.log
-	@echo "handoff-lib-check-bad: latest delays 10 ps off the late model stopped the early model as planted"
+	for shift in -10 60; do \
+		awk -F '\t' -v shift=$$shift 'BEGIN { OFS = "\t" } NR > 1 && $$5 == "max" { $$7 += shift } { print }' \
+			$(VIEWS)/keelung_bpu_func_slow_arrivals.tsv > $(HANDOFF_LIB_BAD)/slow_arrivals_$${shift}ps.tsv; \
+		python3 scripts/output_arcs.py late $(VIEWS)/model/keelung_bpu_func_slow.lib $(HANDOFF_LIB_BAD)/slow_arrivals_$${shift}ps.tsv \
+			$(HANDOFF_LIB_BAD)/slow_late_$${shift}ps.lib > $(HANDOFF_LIB_BAD)/output_arcs_$${shift}ps.log 2>&1; status=$$?; \
+		cat $(HANDOFF_LIB_BAD)/output_arcs_$${shift}ps.log; \
+		test $$status -ne 0 && grep -q "^output_arcs: .* latest path .* tool's model" $(HANDOFF_LIB_BAD)/output_arcs_$${shift}ps.log || exit 1; \
+	done
+	@echo "handoff-lib-check-bad: latest delays moved 10 ps before and 60 ps after the tool's arcs stopped the late model as planted"

@@ -35,19 +35,25 @@ $(VIEWS)/keelung_bpu_%.sdc: $(VIEWS)/views.sha
 		|| (tail -20 $(VIEW_LOGS)/sdc_$*.log; rm -f $@; exit 1)
 	grep "^views:" $(VIEW_LOGS)/sdc_$*.log
 
-# Parasitics and the functional timing model of one corner, with the clock-to-output delays of both ends
-$(VIEWS)/keelung_bpu_func_%.lib $(VIEWS)/keelung_bpu_%.spef $(VIEWS)/keelung_bpu_func_%_arrivals.tsv: \
+# Parasitics, write_timing_model's functional model and the clock-to-output delays of both ends at one corner
+$(VIEWS)/model/keelung_bpu_func_%.lib $(VIEWS)/keelung_bpu_%.spef $(VIEWS)/keelung_bpu_func_%_arrivals.tsv: \
 		$(VIEWS)/views.sha $(VIEWS)/keelung_bpu_func.sdc
 	FLOW_VIEW=timing FLOW_MODE=func FLOW_CORNER=$* $(VIEW_RUN) flow/stages/views.tcl > $(VIEW_LOGS)/timing_$*.log 2>&1 \
-		|| (tail -20 $(VIEW_LOGS)/timing_$*.log; rm -f $(VIEWS)/keelung_bpu_func_$*.lib $(VIEWS)/keelung_bpu_$*.spef; exit 1)
+		|| (tail -20 $(VIEW_LOGS)/timing_$*.log; rm -f $(VIEWS)/model/keelung_bpu_func_$*.lib $(VIEWS)/keelung_bpu_$*.spef; exit 1)
 	grep "^views:" $(VIEW_LOGS)/timing_$*.log
 
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/keelung_bpu_func_$(corner)_arrivals.tsv)
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/model/keelung_bpu_func_$(corner).lib $(VIEWS)/keelung_bpu_func_$(corner)_arrivals.tsv)
 
-# The early model of one corner, for hold at the parent. Make picks this rule over the one above by its
-# shorter stem.
-$(VIEWS)/keelung_bpu_func_%_early.lib: $(VIEWS)/keelung_bpu_func_%.lib $(VIEWS)/keelung_bpu_func_%_arrivals.tsv scripts/early_model.py
-	python3 scripts/early_model.py $(VIEWS)/keelung_bpu_func_$*.lib $(VIEWS)/keelung_bpu_func_$*_arrivals.tsv $@.new \
+# The late model for setup and the early one for hold at the parent. Make picks the early rule for its own
+# files by the shorter stem.
+$(VIEWS)/keelung_bpu_func_%.lib: $(VIEWS)/model/keelung_bpu_func_%.lib $(VIEWS)/keelung_bpu_func_%_arrivals.tsv scripts/output_arcs.py
+	python3 scripts/output_arcs.py late $(VIEWS)/model/keelung_bpu_func_$*.lib $(VIEWS)/keelung_bpu_func_$*_arrivals.tsv $@.new \
+		> $(VIEW_LOGS)/late_$*.log || (cat $(VIEW_LOGS)/late_$*.log; rm -f $@.new; exit 1)
+	cat $(VIEW_LOGS)/late_$*.log
+	mv $@.new $@
+
+$(VIEWS)/keelung_bpu_func_%_early.lib: $(VIEWS)/model/keelung_bpu_func_%.lib $(VIEWS)/keelung_bpu_func_%_arrivals.tsv scripts/output_arcs.py
+	python3 scripts/output_arcs.py early $(VIEWS)/model/keelung_bpu_func_$*.lib $(VIEWS)/keelung_bpu_func_$*_arrivals.tsv $@.new \
 		> $(VIEW_LOGS)/early_$*.log || (cat $(VIEW_LOGS)/early_$*.log; rm -f $@.new; exit 1)
 	cat $(VIEW_LOGS)/early_$*.log
 	mv $@.new $@

@@ -222,13 +222,14 @@ switch $view {
         read_sdc $views/model/${design}_$mode.sdc
 
         set library ${design}_${mode}_$corner
-        set model $views/$library.lib
+        set model $views/model/$library.lib
         write_timing_model -library_name $library -cell_name $design $model
 
         # Earliest and latest clock to output
         # write_timing_model keeps only the latest path to each output, which reads hold at the parent too
-        # high. Both ends are timed here at every load of the model's tables, without derates as the model
-        # has none, and scripts/early_model.py writes the early model from them.
+        # high, and its arcs leave the output wire's resistance out. Both ends are timed here at every load of
+        # the model's tables, without derates as the model has none, and scripts/output_arcs.py writes the late
+        # and early models from them.
         set file [open $model]
         set text [read $file]
         close $file
@@ -245,7 +246,10 @@ switch $view {
         set file [open $views/${library}_arrivals.tsv w]
         puts $file "port\tclock\tedge\ttransition\tpath\tload\tdelay\tslew"
         foreach load [lmap value [split $loads ,] { string trim $value }] {
+            # OpenSTA keeps some nets' reduced parasitics from the last load when only set_load changes (run
+            # r19: ic_ptr_addr[11] timed the same at 1.44 and 2.88 fF), so the parasitics are read again.
             set_load $load $outputs
+            read_spef $spef
             find_timing_paths -path_delay min_max -group_path_count 1
             foreach port $outputs {
                 set name [get_full_name $port]
