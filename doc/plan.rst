@@ -540,7 +540,8 @@ the placed utilization is higher (57.9% in run ``r02_placement_56``).
    * - macros
      - place
    * - ``u_lp_bank0..3``
-     - a 2 x 2 cluster against the vertical notch edge, straddling the
+     - a 2 x 2 cluster by the vertical notch edge, its right column's back
+       5.4 um from it, straddling the
        corner's row, pins facing a 12 um channel between the columns that
        holds way select, the redirect mux and the pointer register; raised
        10 um so that about 28 um of rows stay beneath it for the traffic
@@ -563,17 +564,18 @@ notch edge by the inner corner, execute, retire and scan on the bottom (far
 long) edge, and decode, ring and TAP on the left (short) edge. Signals use M1
 to M7.
 
-The cluster's right pair stands with its back 1.09 um from the vertical notch
-edge, and the counters' tops stand 1.19 um under the horizontal one. Every
-marker that the rounds on extracted parasitics of run ``r10_release`` left
-(4 to 6 a round, two of them shorts) lay in the upright strip or at its mouth
-by the inner corner. Closing M1 to M3 over both strips was tried in the first
-attempt of run 11 (commit 3752333) and made it worse: the pointer outputs on
-that edge had used the strip's M3 to reach the corner channel, and with it
-closed the first detailed route stalled at about 100 markers from its sixth
-pass to its eleventh (101), 64 of them at the corner by the ``clk`` and ``rst_n``
-pins and 36, mostly on M6, by ``u_gct0``'s pin edge. The strips are open again, and the
-rounds on extracted parasitics route up to 20 passes instead of 12.
+The cluster's right column stands with its back 5.4 um from the vertical
+notch edge, so that the strip between them keeps 2.3 um of rows for the
+pointer outputs' buffers and tracks from the upright down into the corner
+channel. The counters' tops stand 1.19 um under the horizontal notch edge.
+With the column 1.09 um from the edge (runs r10 to r19) the strip had no
+rows. The buffers of the outputs beside the corner then sat in the corner
+channel, and their wires met the cache returns' wires at the strip's mouth.
+Run ``r19_counter_pairs``'s last route left 12 of its 19 markers there and
+the other 7 along ``u_gct0``'s back edge, across the corner channel. Run
+``r20_notch_strip`` with the wider strip routed to 0 markers in 11 passes.
+Its rounds before the last, with 5 passes each, left 18 to 78 markers, and
+the last round, which routes every net again, left 0.
 
 Clocks
 ------
