@@ -47,11 +47,16 @@ def fail(message):
 
 
 def power_settings():
+    """The [power] table of the sign-off configuration and the files that it includes."""
     with open(os.path.join(ROOT, "signoff/keelung_bpu.toml"), "rb") as file:
-        power = tomllib.load(file).get("power", {})
+        config = tomllib.load(file)
+    power = dict(config.get("power", {}))
+    for name in config.get("include", []):
+        with open(os.path.join(ROOT, name), "rb") as file:
+            power.update(tomllib.load(file).get("power", {}))
     for key in ("workload", "from_ns", "to_ns"):
         if key not in power:
-            fail(f"signoff/keelung_bpu.toml has no [power] {key}")
+            fail(f"signoff/keelung_bpu.toml and its includes have no [power] {key}")
     return power
 
 
