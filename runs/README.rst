@@ -218,3 +218,13 @@ this file.
      - 19 router markers at the inner corner; 9 shorts (LVS)
      - 5,594
      - 31,909 (synthesis)
+   * - ``r20_notch_strip``
+     - 6127865 to the final database, 1fcc327 and bd876b9 for ``make signoff`` in its build
+     - clean clone with the line predictor's right column 5.4 um from the notch edge: global route without overflow (13 extra iterations), routed to 0 markers in 11 passes, rounds, final database; views with the new timing models; SIGNOFF PASS (29 passed) once the stale routing and LVS rows were removed; own checks, hand-off and its checks passed
+     - +18.31 (sign-off)
+     - 0
+     - +1.481 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - 5,471
+     - 31,909 (synthesis)

@@ -8,76 +8,63 @@ resolve and retire train. It is one flat block in ASAP7 at 900 MHz with eleven
 128x64 register-file macros in an L-shaped outline, with full scan, March C-
 BIST over every macro and an IEEE 1149.1 TAP.
 
-The design is **not signed off**. Release 1.1 (run r12) gave SIGNOFF PASS
-with the register-file macro timed from the kit's typical view under a 10%
-derate at every corner. The kit's own cells are about 1.4 to 1.55 times slower
-at SS than at TT, so that sign-off timed each macro read at SS about 115 ps
-early, and its setup figure (+15.0 ps) does not hold for the design. The
-constraints now time the macro with views scaled as the kit scales (the
-plan's Macro timing section). The RTL mends the ring's first capture after a
-ring reset (commit b4f80c4), and the documents close the gaps of a review
-of release 1.2.
+The current design is **signed off** by run r20
+(`runs/r20_notch_strip.rst`): `make signoff` in a clean clone gave SIGNOFF
+PASS with 29 checks passed, and its own checks, views, hand-off and the
+integrator's checks passed. It was built at 6127865 with the line
+predictor's right column 5.4 um from the notch edge, and its `make signoff`
+ran at bd876b9 in the same build (no stage ran again). Setup is met by
++18.31 ps at SS and hold by +1.481 ps, with every macro read timed at its SS
+scaling (an estimate, since the scaled view rests on the kit's typical one).
+The router left no marker, and DRC and LVS passed.
 
-Run r19 (`runs/r19_counter_pairs.rst`) is the first layout of the current
-design that reached sign-off. It was built by `make signoff` in a clean clone
-with the counter pairs facing each other around shared pin channels (stages
-to `11_route` at a1b2064, the rounds on extracted parasitics at dd947c0 and
-9164a4c, the Vt swaps and everything after them at 605d6ae, resumed in the
-same build; the record says how). Its last `signoff run --record -j 8`, run
-by that make, gave SIGNOFF FAIL with 26 checks passed:
+Release 1.1 (run r12) was signed off with the register-file macro timed from
+the kit's typical view under a 10% derate at every corner. The kit's own
+cells are about 1.4 to 1.55 times slower at SS than at TT, so that sign-off
+timed each macro read at SS about 115 ps early, and its setup figure (+15.0
+ps) does not hold for the design. The constraints now time the macro with
+views scaled as the kit scales (the plan's Macro timing section). The RTL
+mends the ring's first capture after a ring reset (commit b4f80c4), and the
+documents close the gaps of a review of release 1.2.
 
-- timing is met: setup +5.156 ps at SS and hold +0.555 ps, with every macro
-  read timed at its SS scaling (an estimate, since the scaled view rests on
-  the kit's typical one). The only slack item that failed was the pending
-  row for setup, which nothing failed under any more; that row is removed,
-  so the same results now read SIGNOFF OPEN, which is still not signed off;
-- routing and LVS are open: the router left 19 markers, all at the inner
-  corner, in the 1.09 um slot between `u_lp_bank3`'s back and the notch
-  edge, where the cache pins beside the corner enter, and along `u_gct0`'s
-  back edge. Their 9 shorts are LVS's failure. `signoff/pending` holds both
-  with these figures.
-
-The views stage stopped on the early model's check (the late model's
-clock-to-output at `ic_ptr_addr[11]` is 5.5 ps below the block's at 1.44 fF,
-against a bound of 5 ps), so no hand-off was written for the current design,
-and `make signoff` fails on the views and the hand-off. The own checks passed
-(`make -k flow-check flow-scan-check checks checks-bad`, by hand on the
-database before the Vt swaps, and again by that make after them). Runs r17 and r18
+Run r19 (`runs/r19_counter_pairs.rst`), with the column 1.09 um from the
+notch edge, kept 19 router markers at the inner corner. Runs r17 and r18
 (`runs/r17_route_overflow.rst`, `runs/r18_route.rst`) stopped in routing
 with the counter pairs back to back.
 
 **RTL freeze**: `rtl/` was frozen at commit 36321b1 and changed once since,
 in `bpu_ring` at b4f80c4 (the ring-reset capture).
 
-![Routed block, run r19 (current design, not signed off; written by flow/stages/image.py in the final stage)](runs/keelung_bpu_r19_routed.png)
+![Routed block, run r20 (current design, signed off; written by flow/stages/image.py in the final stage)](runs/keelung_bpu_r20_routed.png)
 
-Run r19's placed block is in `runs/keelung_bpu_r19_placed.png`, release
-1.1's routed block (run r12) in `runs/keelung_bpu_routed.png`.
+Run r20's placed block is in `runs/keelung_bpu_r20_placed.png`, run r19's
+in `runs/keelung_bpu_r19_placed.png` and `runs/keelung_bpu_r19_routed.png`,
+release 1.1's routed block (run r12) in `runs/keelung_bpu_routed.png`.
 
 ## Targets and results
 
 Outline: 177.552 x 111.240 um with a notch of 88.776 x 55.620 um at the upper
 right, from (88.776, 55.620); die 19,751 um2, core of the L 14,194 um2.
-Figures are from run r19 (`runs/r19_counter_pairs.rst`), the current design,
-unless the row names release 1.1's run r12. Every timing figure through a
+Figures are from run r20 (`runs/r20_notch_strip.rst`), the current design,
+unless the row names another run. Every timing figure through a
 macro rests on its scaled typical view and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | met: +5.156 ps at SS (sign-off), macro read at its SS scaling (estimate); -0.061 ps before the Vt swaps of stage `12_vt_eco` | r19 |
-| hold, 8 ps uncertainty | met at SS, TT and FF | +0.555 ps (sign-off, worst of all modes and corners) | r19 |
-| clock slew at the clock pins of registers | at most 60 ps at TT (sign-off) | 52.7 ps at TT, 0 pins over 60; at SS 68.5 ps on `u_lp_bank1`'s clock pin and 22 pins over 60, not judged by sign-off | r19, `make clock-slew` |
-| macro clock | 10 to 65 ps ahead of the flops at SS, aimed at 30 (plan, corrected from about 30 ps) | **not met**: 66.3 ps ahead (`u_lp_bank1`) to 1.8 ps behind (`u_lp_bank0`) at SS in func; not judged by sign-off | r19, `make clock-slew` |
+| clock `clk` at SS, 5% OCV, 30 ps setup uncertainty | 1.111 ns | met: +18.31 ps at SS (sign-off), macro read at its SS scaling (estimate) | r20 |
+| hold, 8 ps uncertainty | met at SS, TT and FF | +1.481 ps (sign-off, worst of all modes and corners) | r20 |
+| clock slew at the clock pins of registers | at most 60 ps at TT (sign-off) | 40.3 ps at TT (sign-off); `make clock-slew` reads 46.6 ps at TT with the macros' pins, 0 over 60, and at SS 67.6 ps on `u_lht0`'s clock pin with 22 pins over 60, not judged by sign-off | r20 |
+| macro clock | 10 to 65 ps ahead of the flops at SS, aimed at 30 (plan, corrected from about 30 ps) | met: 26.4 (`u_gct1`) to 43.3 ps (`u_cht0`) ahead at SS in func | r20, `make clock-slew` |
 | throughput of the sustained workload | 1000 fetch blocks per kcycle | 1000 | bench `+test=workload` |
 | queue entries | 32 to 56, planned 40 | 56 (largest accepted, see below) | r01, r02 |
-| placed cells | about 50,000 (estimate) | 30,974 placed; planned size corrected to about 31,000 | r19 |
-| utilization over the L | 54% at RTL freeze | 58.0% placed | r19 |
-| scan | 16 chains within one flop, lockup latch at each clock change | 16 chains of 399 and 400 flops, 2 lockup latches, 94 flops left out (`tck` and reset synchronizers); shift simulation through all chains (`make checks`, see below) | r19 |
-| SLVT share | at most 35% of cells | 9.6% (`scripts/vt_mix.py`) | r19 |
-| BIST through the TAP | pass within 5,000 core cycles | done 882 core cycles after the start, all 11 pass (`scripts/bist_tap.sh`; from a hand-off folder in run r12 only) | r19 |
-| static IR drop | 3% per rail at 1.25 times the power of a loop that reads and writes every macro each cycle | sign-off's IR check passed, 2.24%; release 1.1: VDD 1.52%, VSS 1.73% at the workload's power, and at full macro activity (run r09, estimate) 2.02% and 2.33% at 1.25 times | r19 (sign-off); r12, r09 |
-| power of the sustained workload | in the limits | 26.76 mW (macros counted at 1.5 mW each) | r19 |
-| mutants caught | sign-off's draw | 30 of 30, 20 of 20 in control logic (one more judged equivalent) | r19 (sign-off) |
+| placed cells | about 50,000 (estimate) | 30,910 placed; planned size corrected to about 31,000 | r20 |
+| utilization over the L | 54% at RTL freeze | 58.0% placed | r20 |
+| scan | 16 chains within one flop, lockup latch at each clock change | 16 chains of 399 and 400 flops, 2 lockup latches, 94 flops left out (`tck` and reset synchronizers); shift simulation through all chains (`make checks`, see below) | r20 |
+| SLVT share | at most 35% of cells | 9.5% (`scripts/vt_mix.py`) | r20 |
+| BIST through the TAP | pass within 5,000 core cycles | done 882 core cycles after the start, all 11 pass (`scripts/bist_tap.sh`, on the netlist and from the hand-off folder) | r20 |
+| static IR drop | 3% per rail at 1.25 times the power of a loop that reads and writes every macro each cycle | sign-off's IR check passed, VDD 1.81%, VSS 1.94% at the workload's power; with the macros' input cones at full activity 2.44% and 2.74% at 1.25 times (`make macro-ir`, estimate) | r20 |
+| power of the sustained workload | in the limits | 26.55 mW (macros counted at 1.5 mW each) | r20 |
+| mutants caught | sign-off's draw | 30 of 30, 20 of 20 in control logic (one more judged equivalent) | r20 (sign-off) |
 
 Trial synthesis gave half the estimated cell count, so the queue uses the
 largest size the specification accepts, and the plan states the corrected
@@ -88,6 +75,19 @@ static drop of release 1.1 are tabled in run r12's record.
 
 ## Releases
 
+Release 1.3 is commit a0cdcd7 with the database of run r20, and is **signed
+off**: `make signoff` in run r20's build gave SIGNOFF PASS (29 checks
+passed) and exited 0 with the views, own checks, hand-off and integrator's
+checks, and `signoff run --release -j 8` on the same checkout and database
+afterwards gave SIGNOFF PASS with 30 checks passed (the record check
+compared the figures with `runs/signoff.csv`). Against release 1.1 it has
+the ring-reset capture mended in the RTL, the macro timed from views scaled
+as the kit scales, the counter pairs face to face, a 5.4 um strip of rows
+beside the notch, and timing models whose clock-to-output arcs follow the
+timed paths. Left as they are, none judged by sign-off: at SS 22 clock pins
+read over 60 ps of slew (67.6 ps on `u_lht0`'s), and the clock network's
+own pins reach 97.2 ps at SS and 76.1 ps at TT (`make clock-slew`).
+
 Release 1.0 was commit cbbfb09 with the database of run r10 (setup -1.5 ps,
 4 router markers, one pin 1 ps over the Liberty slew limit), not signed off.
 Run r11 at 5eb41b6 closed setup, routing, DRC and LVS and failed on clock
@@ -97,7 +97,7 @@ Release 1.1 is commit 4d2cc92, built by run r12, and is **signed off**:
 `make signoff` from a clean clone gave SIGNOFF PASS, and `signoff run
 --release -j 8` on the same checkout and database afterwards gave SIGNOFF PASS
 with 30 checks passed (the record check compared the figures with
-`runs/signoff.csv` as it stood at that commit; the file now holds run r19's
+`runs/signoff.csv` as it stood at that commit; the file now holds run r20's
 figures).
 
 - Closed since run r11: clock slew (53.9 ps at TT, 70.6 before), by a leaf
@@ -171,8 +171,10 @@ abstract with the L on an OVERLAP layer, func-mode Liberty at SS, TT and FF
 description of the chains, the TAP and BIST, each listed with its writer and
 sha256 in `keelung_bpu_manifest.tsv`. `doc/integration.rst` and
 `doc/test.rst` describe it. `make signoff` rebuilds the release from a clean
-checkout (run r14; from e210dcd to fe12d02 it stopped at the first repair
-round, see there).
+checkout. Run r20 did it in two steps in one clone (`make views flow-final`
+at 6127865, then `make signoff` at bd876b9, which made no stage again since
+no stage's input had changed); one `make signoff` of release 1.3 from a
+clean checkout has not been run.
 
 ## Status of the checks
 
@@ -189,19 +191,19 @@ HOME in 6 min 20 s.
 - `scripts/check_floorplan.py` on the placed database (utilization over the
   L, notch keep-out, pin sides, macro orientation, routing layers).
 
-Outside CI, on run r19's final database (the current design), in its build
-(`runs/r19_counter_pairs.rst`):
+Outside CI, on run r20's final database (the current design), in its build
+(`runs/r20_notch_strip.rst`):
 
-- `signoff run --record -j 8`, run by `make signoff` after the Vt swaps:
-  SIGNOFF FAIL on the setup row of `signoff/pending`, which nothing failed
-  under any more and which is now removed; routing and LVS open
-  (`runs/r19_signoff_summary.txt`, figures in `runs/signoff.csv`). Before the
-  swaps, by hand: setup -0.061 ps, LVS failed.
-- `make -k flow-check flow-scan-check checks checks-bad`: all passed, each
-  `-bad` case failing as planted.
-- `make flow-views` stopped on the early model's check (5.5 ps against a
-  bound of 5 ps at `ic_ptr_addr[11]`), so `make handoff` and the
-  integrator's checks did not run.
+- `make signoff` at bd876b9: views, `signoff run --record -j 8` (SIGNOFF
+  PASS, `runs/r20_signoff_summary.txt`, figures in `runs/signoff.csv`), `make
+  -k flow-check flow-scan-check checks checks-bad` and the hand-off with
+  `handoff-place`, `handoff-test`, `handoff-lib-check` and their `-bad`
+  targets, all passed (exit 0). The timing models read within 0.1 ps of the
+  block on every port group at SS, TT and FF.
+- Afterwards: `signoff run --release -j 8` (SIGNOFF PASS, 30 passed), `make
+  clock-slew`, `make hold-classes` (1,458 hold buffers), `make macro-ir` and
+  `make macro-activity` (which passed once its reading of the configuration
+  was mended in 28beb00).
 
 Release 1.1's build (run r12), all in one `make signoff`, with the macro's
 old model:
