@@ -6,14 +6,11 @@ in its notch. The block is an L of 177.552 x 111.240 um with the upper right
 88.776 x 55.620 um removed, from (88.776, 55.620) to (177.552, 111.240) in the
 block's own coordinates. Nothing of the block lies in the notch on any layer,
 so the tag array may use every layer there. Figures below come from run
-``r12``, the build of release 1.1, and from ``make handoff`` and its checks on
-that run's database, unless a figure names another run. That run timed the
-macro from its typical view under a 10% derate at every corner, so its timing
-figures are estimates of a model that the constraints have since replaced
-(see Estimates). No layout of the current design has been handed off: run
-``r19_counter_pairs`` reached sign-off (SIGNOFF FAIL, see the README), and
-its views stopped on the early model's check, which found the late model's
-clock-to-output at ``ic_ptr_addr[11]`` 5.5 ps below the block's at 1.44 fF.
+``r20_notch_strip``, the signed-off build of release 1.3 and the current
+design, and from ``make handoff`` and its checks on that run's database,
+unless a figure names another run. That run timed the register-file macro
+from its views scaled as the kit's own cells scale between corners, so every
+timing figure through a macro is an estimate (see Estimates).
 
 Hand-off folder
 ---------------
@@ -172,12 +169,13 @@ sign-off's static IR analysis used, and the hand-off refuses a bump file that
 differs from the signed-off copy. The specification limits static drop to 3%
 per rail, shared between the chip and the block.
 
-In sign-off the block's own static drop at the workload's power (26.7 mW in
-run r12) is 1.52% on VDD and 1.73% on VSS with ideal supplies at these feed
-points, so 1.90% and 2.17% at 1.25 times that power. The chip's bump network
+In sign-off the block's own static drop at the workload's power (26.55 mW in
+run r20) is 1.81% on VDD and 1.94% on VSS with ideal supplies at these feed
+points, so 2.26% and 2.42% at 1.25 times that power. The chip's bump network
 and package come on top, and the two must share the 3%. With every macro
-input toggling at half rate (an estimate on run r09), the block takes 2.02%
-and 2.33% at 1.25 times, which leaves the chip about 0.7% on VSS.
+input and its fan-in cone toggling at half rate (``make macro-ir`` on run
+r20, an estimate with forced activity), the block takes 2.44% on VDD and
+2.74% on VSS at 1.25 times, which leaves the chip about 0.26% on VSS.
 
 Clocks
 ------
@@ -206,7 +204,7 @@ the port to the earliest and latest register clock pin. The figures below are
 the block side of ``make handoff-lib-check`` (``scripts/handoff_lib_check.tcl``
 on the netlist and SPEF, without derates), which the models match to 0.1 ps:
 
-.. list-table:: Insertion delay (ps, rising edge), run r12
+.. list-table:: Insertion delay (ps, rising edge), run r20
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -215,23 +213,23 @@ on the netlist and SPEF, without derates), which the models match to 0.1 ps:
      - TT
      - FF
    * - ``clk``
-     - 184.9 to 284.9
-     - 137.2 to 219.0
-     - 109.9 to 181.0
+     - 193.9 to 276.0
+     - 140.8 to 210.4
+     - 110.5 to 172.9
    * - ``ring_clk``
-     - 245.5 to 253.0
-     - 182.6 to 188.1
-     - 145.3 to 149.7
+     - 245.5 to 256.9
+     - 182.5 to 191.1
+     - 145.1 to 152.1
    * - ``tck``
-     - 54.5 to 60.9
-     - 40.9 to 46.3
-     - 33.0 to 38.1
+     - 57.7 to 71.6
+     - 42.7 to 54.9
+     - 34.1 to 45.7
 
 The earliest ``clk`` figure is the macros' own branch. Their clock pins are
 driven early on purpose, from a buffer beside the clock port, so that their
 inputs need fewer hold buffers. In the same check the macros' clock pins see
-the edge 184.9 to 234.3 ps after the port at SS, against a mean of 246.4 ps
-over all registers, so they lead by 12.1 to 61.5 ps (12.9 to 40.0 ps at FF).
+the edge 193.9 to 213.1 ps after the port at SS, against a mean of 239.3 ps
+over all registers, so they lead by 26.3 to 45.4 ps (21.8 to 33.6 ps at FF).
 A parent clock tree balanced to the models' latest figure therefore meets the
 block's flops, not its macros.
 
@@ -348,10 +346,10 @@ sides are timed in OpenSTA under the same clocks and port budgets, from the
 clock's edge at the port, the block from its netlist and SPEF, the models
 read as above. The check passes when every port group's worst setup and hold
 slack and each clock's earliest and latest insertion agree within 2 ps. The
-table is that check's output on run r12 (model minus block, SS / TT / FF). A
+table is that check's output on run r20 (model minus block, SS / TT / FF). A
 positive figure means the model reads more slack than the block.
 
-.. list-table:: Model minus block by port group (ps, SS / TT / FF), run r12
+.. list-table:: Model minus block by port group (ps, SS / TT / FF), run r20
    :header-rows: 1
    :widths: 30 35 35
 
@@ -362,35 +360,35 @@ positive figure means the model reads more slack than the block.
      - 0.0 / 0.0 / 0.0
      - 0.0 / 0.0 / 0.0
    * - cache outputs (``ic_ptr_*``)
-     - +1.8 / +1.2 / +1.2
-     - -1.1 / -1.1 / -1.1
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
    * - execute inputs (``ex0_*``, ``ex1_*``)
      - 0.0 / 0.0 / 0.0
      - 0.0 / 0.0 / 0.0
    * - execute outputs (``ex_mispredict_*``)
-     - +0.6 / +0.5 / +0.6
-     - -0.5 / -0.5 / -0.6
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
    * - retire inputs (``rt_commit_*``, ``rt_flush_*``)
      - 0.0 / 0.0 / 0.0
      - 0.0 / 0.0 / 0.0
    * - retire output (``rt_ready``)
-     - +0.6 / +0.5 / +0.5
-     - -0.5 / -0.5 / -0.5
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
    * - decode outputs (``dec_*``)
-     - +0.4 / +0.4 / +0.4
-     - -0.4 / -0.4 / -0.4
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
    * - ring inputs
      - 0.0 / 0.0 / 0.0
      - 0.0 / 0.0 / 0.0
    * - ring output (``ring_out``)
-     - +0.4 / +0.4 / +0.4
-     - -0.4 / -0.4 / -0.4
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
    * - TAP inputs (``tms``, ``tdi``)
      - 0.0 / 0.0 / 0.0
      - 0.0 / 0.0 / 0.0
    * - TAP output (``tdo``)
-     - +0.4 / +0.4 / +0.4
-     - -0.4 / -0.4 / -0.4
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
    * - resets (``rst_n``, ``ring_rst_n``, ``trst_n``)
      - 0.0 / 0.0 / 0.0
      - not timed (see Resets)
@@ -398,13 +396,15 @@ positive figure means the model reads more slack than the block.
      - 0.0 / 0.0 / 0.0
      - 0.0 / 0.0 / 0.0
    * - ``scan_out``
-     - +0.6 / +0.5 / +0.5
-     - -0.6 / -0.6 / -0.6
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
 
 Each clock's earliest and latest insertion agrees within 0.1 ps at every
-corner. Output hold now reads at most 1.1 ps low, which is on the safe side.
-With the late model read for hold, as release 1.1's notes had it, output hold
-read 8.7 (``tdo``) to 17.4 ps (``scan_out``) high at SS on the same run.
+corner. Output hold now agrees within 0.1 ps as well, like every other group.
+The largest difference in the check's own results is 0.04 ps (execute
+outputs, setup at SS). With the late model read for hold, as release 1.1's
+notes had it, output hold reads 8.2 (``tdo``) to 16.4 ps (``rt_ready``) high
+at SS on the same run.
 ``make handoff-lib-check-bad`` reads the SS model against the FF block, and
 the SS late model in place of the early one, and passes only when the check
 fails on setup and on output hold respectively.
@@ -436,8 +436,8 @@ The TAP pins are on the left edge and are reached from the chip's test
 controller at 50 MHz. The 16 scan chains run between ``scan_in[i]`` and
 ``scan_out[i]`` on the bottom edge, six of 400 flops and ten of 399, and load
 in 400 cycles (4 us at 100 MHz) with ``scan_en`` and ``test_mode`` high and
-``rst_n`` low. Chain 0 alone changes clock, to ``ring_clk`` and back, with a
-lockup latch at each change (``scan_lockup_0_174`` and ``scan_lockup_0_218``).
+``rst_n`` low. Chain 1 alone changes clock, to ``ring_clk`` and back, with a
+lockup latch at each change (``scan_lockup_1_176`` and ``scan_lockup_1_220``).
 BIST is started and read through the TAP: the run takes 774 core cycles after
 a start of 3 (``test/keelung_bpu_bist.json``), well inside the 5,000 that the
 requirements allow. *Keelung-BPU test and control* describes the procedures,
@@ -447,9 +447,9 @@ and the ``test/`` files give every value in machine-readable form.
 folder: it shifts a pattern through every chain of the netlist and compares it
 at ``scan_out``, runs BIST through the TAP and reads pass on all eleven
 macros, and plants a stuck bit in one macro's reads to see the fail reported
-on that macro alone. On run ``r12`` the shift compared 2,570 bits over 559
+on that macro alone. On run ``r20`` the shift compared 2,570 bits over 559
 cycles without a mismatch, and the TAP read done 882 core cycles after the
-start with all eleven macros passing; that count includes the crossing back to
+start with all eleven macros passing. That count includes the crossing back to
 ``tck`` and the status reads. With bit 17 of ``u_gct1`` stuck, the status named
 ``u_gct1`` alone. ``make handoff-test-bad`` runs the test on
 a chain description that lost a flop and on a TAP description with another
@@ -461,9 +461,10 @@ Estimates
 The register-file macro has a typical view only. The SS and FF models that
 ``make flow-views`` writes use it scaled as the kit's own cells scale between
 corners (SS read 339 ps, FF 149 ps; the plan's Macro timing section gives the
-derivation). Run r12's models, whose figures this chapter gives, used the
-typical view under a 10% derate at every corner. All paths through the
-macros, and the figures built on them, are estimates. The models themselves
+derivation). Run r20's models, whose figures this chapter gives, were written
+from those views. Release 1.1's models (run r12) used the typical view under
+a 10% derate at every corner instead. All paths through the macros, and the
+figures built on them, are estimates. The models themselves
 carry no OCV derate; ``write_timing_model`` leaves the constraints' 5% derate
 out, so the parent applies its own to the block's instance. The kit's
 extraction rules have one RC corner, so the three SPEF files hold the same
