@@ -9,11 +9,11 @@ resolve and retire train. It is one flat block in ASAP7 at 900 MHz with eleven
 BIST over every macro and an IEEE 1149.1 TAP.
 
 The current design is **signed off** by run r20
-(`runs/r20_notch_strip.rst`): `make signoff` in a clean clone gave SIGNOFF
-PASS with 29 checks passed, and its own checks, views, hand-off and the
-integrator's checks passed. It was built at 6127865 with the line
-predictor's right column 5.4 um from the notch edge, and its `make signoff`
-ran at bd876b9 in the same build (no stage ran again). Setup is met by
+(`runs/r20_notch_strip.rst`), release 1.3. In a clean clone, `make views
+flow-final` at 6127865, with the line predictor's right column 5.4 um from
+the notch edge, built the layout, and `make signoff` at bd876b9 in the same
+build (no stage ran again) gave SIGNOFF PASS with 29 checks passed; its
+views, own checks, hand-off and the integrator's checks passed too. Setup is met by
 +18.31 ps at SS and hold by +1.481 ps, with every macro read timed at its SS
 scaling (an estimate, since the scaled view rests on the kit's typical one).
 The router left no marker, and DRC and LVS passed.
@@ -178,8 +178,8 @@ clean checkout has not been run.
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of 7694334 with an empty
-HOME in 6 min 20 s.
+`make ci` (what CI runs) passed from a clean clone of 79f018f with an empty
+HOME in 6 min 21 s.
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
