@@ -132,7 +132,25 @@ late model 4.8 ps pessimistic for setup and the early model 5.0 ps
 optimistic for hold on the cache outputs; it was not committed. With
 ``scripts/output_arcs.py`` as committed both came within 0.1 ps.
 
-Not run on this database when this was written: ``make clock-slew``,
-``make hold-classes``, ``make macro-activity``, ``make macro-ir`` and
-``signoff run --release`` were started after the second ``make signoff``.
-``scripts/macro_crossings.tcl`` was not run.
+After the second ``make signoff``, in the same build and checkout:
+
+- ``signoff run signoff/keelung_bpu.toml --release -j 8`` at a0cdcd7
+  (``runs/signoff.csv`` of this run committed): SIGNOFF PASS, 30 passed,
+  the record check comparing the figures with that file.
+- ``make clock-slew``: at TT the worst register clock pin reads 46.6 ps
+  (``u_gct1``'s write clock, 0 over 60), at SS 67.6 ps (``u_lht0``'s write
+  clock, 22 pins over 60), not judged by sign-off. The clock network's own
+  pins reach 97.2 ps at SS (``clkbuf_0_clk/A``) and 76.1 ps at TT. The
+  macros stand 26.4 to 43.3 ps ahead of the flops' mean arrival at SS in
+  func, inside the plan's 10 to 65 ps (run r19: 66.3 ahead to 1.8 behind).
+- ``make hold-classes``: 1,458 hold buffers of 34,222 logic cells.
+- ``make macro-ir``: at 1.25 times the power, 2.26% (VDD) and 2.43% (VSS)
+  with the workload, 2.35% and 2.49% with the macro inputs at full
+  activity, 2.44% and 2.74% with their input cones as well.
+- ``make macro-activity`` stopped at first on a missing ``[power]``
+  workload: since the sign-off configuration was split into included files
+  (e210dcd), the script had read only the top file. With 28beb00 it passed:
+  every macro enable agrees within one cycle with sign-off's activity.
+- ``scripts/macro_crossings.tcl`` on the placed database: 244 connections
+  cross a macro (run r19: 292), 142 of them at ``u_lht1``, mostly write
+  data.
