@@ -729,7 +729,7 @@ times the power is 1.25 times the drop. The locked limit of 2.4% (3% / 1.25)
 is judged at the workload's own power, so it stands for the requirement only
 as far as the workload reaches the power of that loop.
 
-.. list-table:: Static drop in the sign-off of run ``r09_eco`` (26.61 mW)
+.. list-table:: Static drop in the sign-off of run ``r20_notch_strip`` (26.55 mW)
    :header-rows: 1
    :widths: 12 30 22 22 14
 
@@ -739,20 +739,21 @@ as far as the workload reaches the power of that loop.
      - worst point
      - limit
    * - VDD
-     - 1.52% (10.6 mV)
-     - 1.90%
-     - (56.0, 97.5)
+     - 1.81% (12.7 mV)
+     - 2.26%
+     - (168.0, 52.7)
      - 3%
    * - VSS
-     - 1.79% (12.5 mV)
-     - 2.23%
-     - (90.2, 54.0)
+     - 1.94% (13.6 mV)
+     - 2.42%
+     - (116.5, 52.9)
      - 3%
 
-Of the 26.61 mW, the macros count 16.53 mW (11 x 1.5 mW and 0.03 mW that
-their pins switch) and the cells 10.08 mW, of which the clock trees take
-2.63 mW. The worst VSS point is the root buffer of the register clock tree
-beside the inner corner of the L.
+Of the 26.55 mW, the macros count 16.50 mW (11 x 1.5 mW) and the cells
+10.04 mW (``make macro-ir``). The worst points lie under the counter row,
+at the clock buffers of ``u_lct`` and ``u_gct1``. In run ``r09_eco`` the
+drop was 1.52% and 1.79%, with the worst VSS point at the root buffer of the
+register clock tree beside the inner corner.
 
 The workload does not access every macro in every cycle.
 ``scripts/macro_activity.py`` runs it on the RTL in Verilator, traces the
@@ -833,16 +834,16 @@ enables' duty in the sign-off's activity of the final netlist.
 Because the macros already count their full 1.5 mW, what the workload
 misses is only the logic that the missing accesses would switch. We measure
 it with ``scripts/macro_ir.tcl``, which repeats the power and drop on run
-``r09_eco``'s database with the sign-off's typical parasitics and workload
+``r20_notch_strip``'s database with the sign-off's typical parasitics and workload
 activity, then raises the activity in two steps. In the first, every macro
 address, data and mask net toggles half the cycles, as random data would, and
 every enable is held high. In the second, every cell in the fan-in of those
-pins, back to and including the 466 registers that launch them (3,291 cells),
+pins, back to and including the registers that launch them (3,315 cells),
 toggles at the same rate. On the workload's own activity the script gives
-26.60 mW and 1.53% and 1.78%, against the sign-off's 26.61 mW and 1.52% and
-1.79%.
+26.54 mW and 1.81% and 1.94%, against the sign-off's 26.55 mW and 1.81% and
+1.94%.
 
-.. list-table:: Power and static drop at raised macro activity (run ``r09_eco``)
+.. list-table:: Power and static drop at raised macro activity (run ``r20_notch_strip``)
    :header-rows: 1
    :widths: 28 12 12 12 18 18
 
@@ -853,30 +854,30 @@ toggles at the same rate. On the workload's own activity the script gives
      - VDD at 1.25 times
      - VSS at 1.25 times
    * - workload
-     - 26.60
-     - 1.53%
-     - 1.78%
-     - 1.91%
-     - 2.23%
-   * - macro input nets at full activity
-     - 27.42
-     - 1.54%
-     - 1.80%
-     - 1.92%
+     - 26.54
+     - 1.81%
+     - 1.94%
      - 2.26%
+     - 2.43%
+   * - macro input nets at full activity
+     - 27.35
+     - 1.88%
+     - 1.99%
+     - 2.35%
+     - 2.49%
    * - input cones at full activity
-     - 28.73
-     - 1.62%
-     - 1.87%
-     - 2.02%
-     - 2.33%
+     - 28.68
+     - 1.95%
+     - 2.19%
+     - 2.44%
+     - 2.74%
 
 The full-activity loop therefore draws about 2.1 mW (8%) more than the
-workload, and at 1.25 times its power the drop is 2.02% on VDD and 2.33% on
+workload, and at 1.25 times its power the drop is 2.44% on VDD and 2.74% on
 VSS, within the 3% limit. Its drop also stays under the locked 2.4% at its
 own power. With the workload's distribution of current, VSS would reach 3%
-at 1.25 times the power only at 35.7 mW, which needs the logic's 10.1 mW to
-nearly double.
+at 1.25 times the power only at 32.9 mW, which needs the logic's 10.0 mW to
+grow by about 60%.
 
 These figures rest on estimates. The 1.5 mW per macro is the requirement's
 figure, since the kit's register file has no power model. The full-activity
