@@ -228,3 +228,13 @@ this file.
      - 0 router markers; DRC and LVS passed
      - 5,471
      - 31,909 (synthesis)
+   * - ``r21`` (in ``r20_notch_strip``)
+     - 79f018f (one ``make signoff`` from a clean clone)
+     - repeat of run r20: same stage figures, same netlist and DEF, SIGNOFF PASS, own checks and hand-off passed
+     - +18.31 (sign-off)
+     - 0
+     - +1.481 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - 5,471
+     - 31,909 (synthesis)

@@ -154,3 +154,15 @@ After the second ``make signoff``, in the same build and checkout:
 - ``scripts/macro_crossings.tcl`` on the placed database: 244 connections
   cross a macro (run r19: 292), 142 of them at ``u_lht1``, mostly write
   data.
+
+Repeat from a clean clone (run r21)
+-----------------------------------
+
+``make signoff FLOW_THREADS=12 FLOW_ROUTE_THREADS=14`` in a fresh clone of
+79f018f (the same stage inputs as 6127865 and a0cdcd7), started at 09:56
+UTC, ran every stage, the views, the sign-off command, the own checks and the
+hand-off with its checks in one make, and exited 0 at 12:02, partly beside
+CI and the checks above. Every stage figure matched run r20's, the final
+netlist and DEF are byte for byte the same (the GDS differs only in its
+header's dates), sign-off gave SIGNOFF PASS with the same figures, and
+``--record`` left ``runs/signoff.csv`` unchanged.

@@ -13,7 +13,9 @@ The current design is **signed off** by run r20
 flow-final` at 6127865, with the line predictor's right column 5.4 um from
 the notch edge, built the layout, and `make signoff` at bd876b9 in the same
 build (no stage ran again) gave SIGNOFF PASS with 29 checks passed; its
-views, own checks, hand-off and the integrator's checks passed too. Setup is met by
+views, own checks, hand-off and the integrator's checks passed too. One
+`make signoff` from a clean clone of 79f018f (run r21, in the same record)
+repeated every figure. Setup is met by
 +18.31 ps at SS and hold by +1.481 ps, with every macro read timed at its SS
 scaling (an estimate, since the scaled view rests on the kit's typical one).
 The router left no marker, and DRC and LVS passed.
@@ -173,8 +175,9 @@ sha256 in `keelung_bpu_manifest.tsv`. `doc/integration.rst` and
 `doc/test.rst` describe it. `make signoff` rebuilds the release from a clean
 checkout. Run r20 did it in two steps in one clone (`make views flow-final`
 at 6127865, then `make signoff` at bd876b9, which made no stage again since
-no stage's input had changed); one `make signoff` of release 1.3 from a
-clean checkout has not been run.
+no stage's input had changed). Run r21 then ran one `make signoff` from a
+clean clone of 79f018f (the same stage inputs) in 2 h 6 min beside other
+jobs: the same figures, netlist and DEF, SIGNOFF PASS, and exit 0.
 
 ## Status of the checks
 
