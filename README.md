@@ -181,8 +181,8 @@ jobs: the same figures, netlist and DEF, SIGNOFF PASS, and exit 0.
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of 79f018f with an empty
-HOME in 6 min 21 s.
+`make ci` (what CI runs) passed from a clean clone of f9ec6a2 with an empty
+HOME in 7 min 52 s.
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
