@@ -26,12 +26,25 @@ cases:
 function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# One-line faults of the RTL that the bench must catch (tests/fault_probes.toml), and the script on an edit
+# that changes no output, which it must report as a survivor
+.PHONY: fault-probes fault-probes-bad
+fault-probes:
+	python3 scripts/fault_probes.py --work build/fault_probes
+
+fault-probes-bad:
+	mkdir -p build
+	python3 scripts/fault_probes.py --probes tests/cases/fault_probes_bad.toml --work build/fault_probes_bad \
+		> build/fault_probes_bad.log; cat build/fault_probes_bad.log; \
+		grep -q "^fault_probes: comment_only survived" build/fault_probes_bad.log \
+		&& grep -q "^fault_probes: FAIL$$" build/fault_probes_bad.log
+
 # Constraints and taps on the placed database
 early: views $(FLOW_DB)/7_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DB)/7_place.odb --out $(SIGNOFF_OUT)/early
 
 # What CI runs on every landing
-ci: function flow-place early flow-check
+ci: function fault-probes fault-probes-bad flow-place early flow-check
 
 # Every result from a clean checkout to GDS, then the views, the sign-off command and the own checks. It takes
 # hours, so CI leaves it out. Every step after the final database runs even if one before it failed (in run r19
@@ -40,7 +53,7 @@ signoff: views flow-final
 	status=0; \
 	$(MAKE) flow-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) -k flow-check flow-scan-check checks checks-bad handoff handoff-place handoff-place-bad \
+	$(MAKE) -k flow-check flow-scan-check checks checks-bad fault-probes fault-probes-bad handoff handoff-place handoff-place-bad \
 		handoff-test handoff-test-bad handoff-lib-check handoff-lib-check-bad || status=1; \
 	exit $$status
 

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from bpu_model import Branch, DrainedModel, Program  # noqa: E402
 
 BASE = 0x0000_4000_0000
-HEADER_WORDS = 16
+HEADER_WORDS = 17
 ALWAYS = (1, 1)
 NEVER = (0, 1)
 
@@ -169,8 +169,22 @@ def workload_program():
         b.branch(block, 7, successor, (0b1101011, 7) if i == 1 else ALWAYS)
     b.branch(loop_blocks[1] + 1, 7, byte_address(loop_blocks[2]), ALWAYS)
     lht_a = loop_blocks[0]
+
+    # Pair loop off the ring, also reached by a flush. Block x leaves at slot 7
+    # to y when taken and falls through to x + 1 when not, and y and x + 1
+    # both go back to x, so after a taken exit x is read again while its last
+    # instance, two records older, has not yet written its history. Its exit
+    # follows a pattern that only its own history predicts.
+    tag = (BASE >> 14) + 2
+    pair_x = block_of(0x0A4, tag)
+    pair_y = block_of(0x0E8, tag)
+    b.branch(pair_x, 7, byte_address(pair_y), (0b1101011, 7))
+    b.branch(pair_x + 1, 7, byte_address(pair_x), ALWAYS)
+    b.branch(pair_y, 7, byte_address(pair_x), ALWAYS)
+
     program = Program(byte_address(blocks[0]), b.branches)
     program.local_loop = lht_a
+    program.pair_loop = pair_x
     return program
 
 
@@ -227,7 +241,7 @@ def write_case(name, program, model=None):
         header += [0] * 7
     header += [getattr(program, "switch_commits", 0), getattr(program, "switch_mode", 0),
                getattr(program, "local_loop", 0), getattr(program, "move_commits", 0),
-               getattr(program, "move_target", 0)]
+               getattr(program, "move_target", 0), getattr(program, "pair_loop", 0)]
     words += header + [0] * (HEADER_WORDS - len(header))
     for branch in branches:
         words += [branch.block, branch.slot | (branch.period << 8), branch.target, branch.pattern]

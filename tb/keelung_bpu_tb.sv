@@ -125,6 +125,7 @@ module keelung_bpu_tb;
   logic [2:0] move_mode;
   int move_lag;
   logic [42:0] move_block;
+  logic [42:0] pair_loop_block;
   int pointer_base;
   int decode_base;
   int mispredict_base;
@@ -167,7 +168,8 @@ module keelung_bpu_tb;
     move_mode = case_words[14][34:32];
     move_lag = int'(case_words[14][47:40]);
     move_block = case_words[15][47:5];
-    word = 16;
+    pair_loop_block = case_words[16][42:0];
+    word = 17;
     for (int i = 0; i < branch_count; i++) begin
       branch_block[i] = case_words[word][42:0];
       branch_slot[i] = case_words[word + 1][2:0];
@@ -348,6 +350,7 @@ module keelung_bpu_tb;
   int          c_state [PMAX];
   int          c_ready [PMAX];
   int          c_last_sent [PMAX];
+  int          c_decode_cycle [PMAX];
   int          c_count = 0;
   int          c_process = 0;
   int          c_commit = 0;
@@ -392,6 +395,12 @@ module keelung_bpu_tb;
   logic [3:0] conflict_mask = 4'b1111;
   int flush_interval = 0;
   int cache_event_interval = 0;
+  int badway_late = 0;
+  bit wrap_badways = 1'b0;
+  bit wrap_last_entry = 1'b1;
+  bit badway_after_reread = 1'b0;
+  int n_wrap_badways [2];
+  int n_badways_before_f3 = 0;
   bit event_block_valid = 1'b0;
   logic [42:0] event_block;
   int n_junk = 0;
@@ -573,8 +582,10 @@ module keelung_bpu_tb;
       end
 
     // Idle cycles right after a take, each of which may be a line-predictor row read again
-    if (last_taken >= 0 && !ic_ptr_valid && cycle == p_take[last_taken] + 1 + p_idle_count[last_taken])
+    if (last_taken >= 0 && !ic_ptr_valid && cycle == p_take[last_taken] + 1 + p_idle_count[last_taken]) begin
       p_idle_count[last_taken]++;
+      if (badway_after_reread && p_idle_count[last_taken] == 1) evict_before_return(last_taken);
+    end
 
     // Successor of the last taken pointer
     if (ic_ptr_valid && !ic_ptr_restart && last_taken >= 0 && !p_succ_known[last_taken] &&
@@ -630,6 +641,55 @@ module keelung_bpu_tb;
     if (drained && last_taken >= 0 && !p_badway[last_taken] && !p_dropped[last_taken] && p_decoded[last_taken] < 0)
       return 1'b0;
     return cycle - quiet_since >= (drained ? QUIET : 12);
+  endfunction
+
+  // Queue entry that a taken block will take, from the blocks ahead of it
+  function automatic int entry_expected(int seq);
+    int ahead = 0;
+    if (p_decoded[seq] >= 0) return int'(c_index[p_decoded[seq]]);
+    if (next_index < 0) return -1;
+    foreach (returned[i]) begin
+      if (returned[i] == seq) return (next_index + ahead) % BIQ;
+      if (p_epoch[returned[i]] == epoch) ahead++;
+    end
+    foreach (pending[i]) begin
+      if (pending[i] == seq) return (next_index + ahead) % BIQ;
+      if (!p_badway[pending[i]]) ahead++;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit badway_redirect_open();
+    for (int i = 0; i < RMAX; i++) if (er_valid[i] && er_kind[i] == 3) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The line of a pointer with a way leaves that way after the take and
+  // before the cache reads it, so the pointer returns a bad way. Made when the
+  // cycle after the take is idle, which is when the pointer's line-predictor
+  // row was read again and the block reaches F1 a cycle late, and only with
+  // nothing else pending, so the block reaches F3 after its return. Every
+  // other such pointer keeps its line, so that rows read again still delay
+  // decodes as well.
+  bit evict_turn = 1'b0;
+
+  task automatic evict_before_return(int seq);
+    logic [7:0] index = p_addr[seq][8:1];
+    if (p_kind[seq] != 2'd0 || p_badway[seq] || p_returned[seq] || p_prev[seq] < 0 || p_epoch[seq] != epoch) return;
+    if (!cache_valid[index][p_way[seq]] || cycle <= last_badway_cycle + 20 || badway_in_flight()) return;
+    for (int i = 0; i < RMAX; i++) if (er_valid[i] || em_valid[i]) return;
+    evict_turn = !evict_turn;
+    if (!evict_turn) return;
+    cache_valid[index][p_way[seq]] = 1'b0;
+    p_badway[seq] = 1'b1;
+    p_block[seq] = {34'd0, p_addr[seq][8:0]};
+    p_entry[seq] = 3'd0;
+  endtask
+
+  function automatic bit badway_in_flight();
+    foreach (pending[i]) if (p_badway[pending[i]]) return 1'b1;
+    for (int i = 0; i < RMAX; i++) if (er_valid[i] && er_kind[i] == 3) return 1'b1;
+    return 1'b0;
   endfunction
 
   task automatic decide_take();
@@ -717,6 +777,15 @@ module keelung_bpu_tb;
       default: begin
         logic [7:0] index = ic_ptr_addr[13:6];
         p_wayless[seq] = 1'b0;
+        // The line leaves its way just before this take when the block before
+        // it is about to take the entry on one side of the queue's wrap, the
+        // last entry and entry 0 in turn
+        if (wrap_badways && !ic_ptr_restart && p_prev[seq] >= 0 && !p_badway[p_prev[seq]] &&
+            cycle > last_badway_cycle + 40 && !badway_in_flight() &&
+            entry_expected(p_prev[seq]) == (wrap_last_entry ? BIQ - 1 : 0)) begin
+          cache_valid[index][ic_ptr_way] = 1'b0;
+          wrap_last_entry = !wrap_last_entry;
+        end
         if (!cache_valid[index][ic_ptr_way]) begin
           p_badway[seq] = 1'b1;
           p_block[seq] = {34'd0, ic_ptr_addr[13:5]};
@@ -730,6 +799,7 @@ module keelung_bpu_tb;
 
     if (hit) latency = hit_latency_min + int'(random_below(hit_latency_spread + 1));
     else latency = miss_latency_min + int'(random_below(miss_latency_spread + 1));
+    if (p_badway[seq]) latency += badway_late;
     if (latency > 2) n_late_returns++;
     p_due[seq] = (cycle + latency > last_due + 1) ? cycle + latency : last_due + 1;
     last_due = p_due[seq];
@@ -774,6 +844,16 @@ module keelung_bpu_tb;
         int r;
         for (int i = 0; i < RMAX; i++) if (em_valid[i]) live = 1'b0;
         p_exit_dropped[k] = 1'b1;
+        // A row read again holds this block back, so the return waits in its
+        // record until the block reaches F3, unless an older bad way drops it
+        if (live && p_idle_count[seq] > 0 && cycle < p_take[seq] + 2 + p_idle_count[seq] && !badway_redirect_open())
+          n_badways_before_f3++;
+        // k was decoded before this return, so its allocation has left the
+        // allocation register and the predictor names k's entry from the tail
+        if (live && p_decoded[k] >= 0 && c_decode_cycle[p_decoded[k]] < cycle && c_mask[p_decoded[k]] != 0) begin
+          if (int'(c_index[p_decoded[k]]) == BIQ - 1) n_wrap_badways[0]++;
+          if (c_index[p_decoded[k]] == 6'd0) n_wrap_badways[1]++;
+        end
         r = add_redirect(3, cycle + 1, cycle + 8, '0, 3'd0, k, live, 1'b0);
         if (r >= 0) er_wait_seq[r] = seq;
         // Once k has been executed the redirect to the rest of k is off the path
@@ -811,6 +891,7 @@ module keelung_bpu_tb;
     c_mask[d] = dec_taken_mask;
     c_state[d] = 0;
     c_last_sent[d] = -1;
+    c_decode_cycle[d] = cycle;
 
     if (dec_tag[2:0] != p_entry[seq])
       fail($sformatf("dec_tag slot %0d, block entered at slot %0d", dec_tag[2:0], p_entry[seq]));
@@ -1835,6 +1916,7 @@ module keelung_bpu_tb;
     check_idle_after_drain();
     workload_line_events();
     workload_local_loop();
+    workload_pair_loop();
   endtask
 
   // Move fetch to a block off the path with a retire flush
@@ -1860,11 +1942,17 @@ module keelung_bpu_tb;
   localparam int LOOP_MISPREDICTS = 20;
 
   task automatic workload_local_loop();
+    local_only_loop(local_loop_block, "local-history loop", LOOP_MISPREDICTS);
+  endtask
+
+  // A loop with the chooser on local only: training, then late returns and
+  // then stalls, in which the mispredicts are counted
+  task automatic local_only_loop(logic [42:0] block, string name, int limit);
     int mispredicts_before;
     int overrides_before;
     int late_before;
     set_mode(3'b010);
-    flush_to(local_loop_block);
+    flush_to(block);
     run_cycles(6000);
     mispredicts_before = n_mispredicts;
     overrides_before = n_overrides;
@@ -1876,19 +1964,40 @@ module keelung_bpu_tb;
     stall_percent = 0;
     hit_latency_spread = 0;
     check_idle_after_drain();
-    $display("workload: local-history loop, %0d late returns, %0d overrides, %0d mispredicts",
+    $display("workload: %s, %0d late returns, %0d overrides, %0d mispredicts", name,
              n_late_returns - late_before, n_overrides - overrides_before, n_mispredicts - mispredicts_before);
-    if (n_mispredicts - mispredicts_before > LOOP_MISPREDICTS)
-      fail($sformatf("%0d mispredicts in the trained local-history loop, at most %0d allowed",
-                     n_mispredicts - mispredicts_before, LOOP_MISPREDICTS));
-    if (n_overrides - overrides_before < 100) fail("too few not-taken exits in the local-history loop");
+    if (n_mispredicts - mispredicts_before > limit)
+      fail($sformatf("%0d mispredicts in the trained %s, at most %0d allowed", n_mispredicts - mispredicts_before,
+                     name, limit));
+    if (n_overrides - overrides_before < 100) fail({"too few not-taken exits in the ", name});
     set_mode(3'b000);
   endtask
+
+  // Pair loop with the chooser on local only: x goes to y when taken and to
+  // x + 1 when not, and both go back to x. After a taken exit x is read at
+  // F1 while its last instance is two records older and has not yet written
+  // its history, so only the bypass from that record gives x its history.
+  // Stalls then let that instance write first at times. A lookup that misses
+  // the bypass takes a history that lacks the last instance's bit, and a
+  // history that depends on the timing moves x to counters that were never
+  // trained for it.
+  localparam int PAIR_MISPREDICTS = 20;
+
+  task automatic workload_pair_loop();
+    local_only_loop(pair_loop_block, "pair loop", PAIR_MISPREDICTS);
+  endtask
+
+  // Late bad ways on each side of the queue's wrap, and bad ways that wait in
+  // their record in the one-block loop, that each part must reach
+  localparam int WRAP_CYCLES = 6000;
+  localparam int WRAP_BADWAYS = 20;
+  localparam int RECORDED_BADWAYS = 10;
 
   task automatic workload_line_events();
     int badways_before;
     int dropped_before;
     int rereads_before;
+    int recorded_before;
     int mispredicts_before = n_mispredicts;
     int overrides_before = n_overrides;
     int late_before = n_late_returns;
@@ -1917,24 +2026,59 @@ module keelung_bpu_tb;
              n_dropped_exits - dropped_before);
     if (n_dropped_exits - dropped_before < 100) fail("too few dropped exits in the ring");
 
+    // Bad ways on the entries either side of the queue's wrap. Each returns
+    // two cycles late, after block k's decode, so k's allocation has left the
+    // allocation register and the predictor must name k's entry from the
+    // tail. Each dropped exit is resolved taken and must mispredict.
+    dropped_before = n_dropped_exits;
+    n_wrap_badways[0] = 0;
+    n_wrap_badways[1] = 0;
+    wrap_badways = 1'b1;
+    badway_late = 2;
+    run_cycles(WRAP_CYCLES);
+    wrap_badways = 1'b0;
+    badway_late = 0;
+    check_idle_after_drain();
+    $display("workload: queue wrap, %0d late bad ways on entry %0d and %0d on entry 0, %0d exits dropped",
+             n_wrap_badways[0], BIQ - 1, n_wrap_badways[1], n_dropped_exits - dropped_before);
+    if (n_wrap_badways[0] < WRAP_BADWAYS || n_wrap_badways[1] < WRAP_BADWAYS)
+      fail($sformatf("too few late bad ways at the queue's wrap, at least %0d on each entry expected", WRAP_BADWAYS));
+
     // One-block loop: each of its commits writes the row that its next
-    // pointer reads, so a bad way often meets a row read again.
+    // pointer reads, so a bad way often meets a row read again. A pointer
+    // whose row was read again also loses its line before the cache reads
+    // it, so its bad way returns before the block reaches F3 and waits in
+    // the block's record.
     badways_before = n_badways;
     rereads_before = n_reread_decodes;
-    // the workload case lists the loop as its last branch
-    event_block = branch_block[branch_count - 1];
+    recorded_before = n_badways_before_f3;
+    // the only branch of the workload case that targets its own block
+    event_block_valid = 1'b0;
+    for (int i = 0; i < branch_count; i++)
+      if (branch_target[i][47:5] == branch_block[i]) begin
+        if (event_block_valid) fail("more than one one-block loop in the workload case");
+        event_block = branch_block[i];
+        event_block_valid = 1'b1;
+      end
+    if (!event_block_valid) fail("no one-block loop in the workload case");
     event_block_valid = 1'b1;
     flush_to(event_block);
     hold_for_badway = 1'b1;
+    badway_after_reread = 1'b1;
     cache_event_interval = 25;
     run_cycles(8000);
     cache_event_interval = 0;
     event_block_valid = 1'b0;
-    hold_for_badway = 1'b0;
+    badway_after_reread = 1'b0;
+    // A bad way still held back by row reads keeps its resolution waiting
+    // through the drain
     check_idle_after_drain();
-    $display("workload: one-block loop, %0d bad ways, %0d blocks decoded late after a row read",
-             n_badways - badways_before, n_reread_decodes - rereads_before);
+    hold_for_badway = 1'b0;
+    $display("workload: one-block loop, %0d bad ways (%0d held in their record by a row read), %0d blocks decoded late after a row read",
+             n_badways - badways_before, n_badways_before_f3 - recorded_before, n_reread_decodes - rereads_before);
     if (n_badways - badways_before < 50) fail("too few bad ways in the one-block loop");
+    if (n_badways_before_f3 - recorded_before < RECORDED_BADWAYS)
+      fail($sformatf("too few bad ways held in their record by a row read, at least %0d expected", RECORDED_BADWAYS));
   endtask
 
   task automatic test_drained();
