@@ -65,14 +65,28 @@ Runs
        to three cycles late and must show no override or mispredict. Then a
        loop line leaves its way about every 25 cycles for 12,000 cycles, so
        bad ways land on queue entries all round the circle (at least 100
-       dropped exits, each resolved taken). Then a retire flush moves fetch
-       to a one-block loop off the ring, whose line leaves its way as often for
-       8,000 cycles, so bad ways meet line-predictor rows read again (at
-       least 50 bad ways). Last, with the chooser on local only, a flush moves
-       fetch to a four-block loop whose blocks pair up in two local-history
-       rows (fields 0 and 1), each row read in two cycles in a row, so writes
-       wait and merge in the row buffer. One block's exit follows a period-7
-       pattern that only its own history predicts. After 6,000 cycles of
+       dropped exits, each resolved taken). For 6,000 more cycles the line
+       of the block after k leaves its way when k is about to take entry 55
+       or entry 0, in turn, and that bad way returns two cycles late, after
+       k's decode. The allocation register is then empty, so the predictor
+       must name k's entry from the tail across the queue's wrap (at least
+       20 such bad ways on each of the two entries). Then a retire flush
+       moves fetch to a one-block loop off the ring, whose line leaves its
+       way as often for 8,000 cycles, so bad ways meet line-predictor rows
+       read again (at least 50 bad ways). There, every other pointer whose
+       row was read again (an idle port in the cycle after its take) also
+       loses its line before the cache reads it, so its bad way returns
+       while the block still waits for F1 and is kept in the block's record
+       until F3 (at least 10 such bad ways). Then, with the chooser on local
+       only, a flush moves fetch to a four-block loop whose blocks pair up in
+       two local-history rows (fields 0 and 1), each row read in two cycles
+       in a row, so writes wait and merge in the row buffer. One block's exit
+       follows a period-7 pattern that only its own history predicts. Last,
+       still on local only, a flush moves fetch to a pair loop: block x goes
+       to y when its exit is taken and to x + 1 when not, and both go back
+       to x, so after a taken exit x is read while its last instance is two
+       records older and has not written its history. x's exit follows a
+       period-7 pattern. In each of the two loops, after 6,000 cycles of
        training, 8,000 cycles with late returns and then stalls may show at
        most 20 mispredicts (see below) and at least 100 not-taken exits
    * - ``+test=mix``
@@ -202,11 +216,15 @@ write enable of a waiting block record. A history that is lost or lands in
 the wrong field moves a block to an untrained counter, and a record that
 takes a younger block's local counter loses its taken exit. In that run they
 gave 208, 233 and 62 mispredicts in the measured window, against none on the
-RTL. Over twelve random seeds the RTL gave none, except one seed with 7. The
-always-taken blocks of that loop keep the local counters' write buffer full,
-and a commit that finds it full loses its update (the interface, "Requests
-that meet"). So a pattern counter can stay untrained for a while, which is
-what that seed showed, and the limit of 20 leaves room for it.
+RTL. The always-taken blocks of that loop keep the local counters' write
+buffer full, and a commit that finds it full loses its update (the interface,
+"Requests that meet"). So a pattern counter can stay untrained for a while,
+and the limit of 20 leaves room for it. On the current bench (commit
+5c5cad9), ``+test=workload`` with ``+seed=1`` to ``+seed=64`` on a Verilator
+build of the RTL passed every seed: the local-history loop read at most 18
+mispredicts and the pair loop at most 10 (48 of the 64 seeds gave the pair
+loop none). The local-history loop's 18 is close to its limit of 20; a seed
+past it would fail the run.
 
 The ring catches the last two survivors in ``mix``, each by the exact
 compare against the model. Each failed at the same block for the three
@@ -228,3 +246,58 @@ bench seeds that we tried, as a drained run does not depend on the seed.
        ``00100000``) where the model gives the exit in slot 7
 
 No mutant of the draw survives, as run r12 confirmed on the whole bench.
+
+Fault probes
+------------
+
+``tests/fault_probes.toml`` lists one-line faults of the RTL that the bench
+must catch. ``make fault-probes`` (``scripts/fault_probes.py``) builds the
+bench on the unchanged RTL, which must pass the named runs, and then on a copy
+of ``rtl/`` with each fault, where each named run must end in a ``BENCH
+FAIL`` line that matches the probe's reason. ``make fault-probes-bad`` gives
+the script an edit of a comment, which it must report as a survivor. Both
+run in ``make ci``. On commit 5c5cad9, with the sign-off's seed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - fault
+     - part of ``+test=workload``
+     - how the run fails
+   * - ``last_allocated`` names the last entry at tail 1 instead of entry 0
+       (``bpu_backend``)
+     - queue wrap
+     - k's exit on entry 55 stays predicted taken, so its taken resolution
+       gives no mispredict (``mispredict of tag 1bf expected in this cycle
+       did not come``)
+   * - the bypass for distance 2 reads the record three older
+       (``bpu_fe_blocks``, ``older_index[2]``)
+     - pair loop
+     - 245 mispredicts in the measured window, against none on the RTL
+   * - ``head_badway`` ignores a bad way kept in the block's record
+       (``rec_badway`` stuck at 0)
+     - one-block loop
+     - the bad way's block decodes as if delivered (``dec_valid without a
+       delivered block``)
+
+Each probe also failed on ``+seed=1`` to ``+seed=12`` of that commit, and the
+unchanged RTL passed ``+seed=1`` to ``+seed=64``. A bad way is kept in its
+record only when its block waits for F1 after the return, which only a row
+read again makes happen; without the one-block loop's evictions such a bad
+way is rare, and the third fault then shows only when the random traffic
+happens to make one.
+
+The bench sees only ports. For the first fault it sees the missing mispredict
+of k's dropped exit, not which entry the drop marked; a drop on a free entry
+shows nothing, and one on an allocated entry shows only when that entry's
+predicted taken exit is resolved taken, as a mispredict that the bench does
+not expect. For the second it sees mispredicts, not histories, so the pair
+loop measures with late returns and stalls. A variant of the bench with
+returns on time and no stalls in the measured window (not committed) read 40
+mispredicts on the RTL and 325 with the fault. On the RTL every committed
+instance of x carried the history of the one before it shifted by that one's
+exit, so the histories were exact; each of the 40 was a taken exit of x, and
+in 206 of x's lookups in that window the line predictor pointed to x + 1. At
+that rate the commits train x's pointer from a hysteresis read at F0 many
+lookups earlier, and that was not traced further.

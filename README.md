@@ -181,12 +181,17 @@ jobs: the same figures, netlist and DEF, SIGNOFF PASS, and exit 0.
 
 ## Status of the checks
 
-`make ci` (what CI runs) passed from a clean clone of f9ec6a2 with an empty
-HOME in 7 min 52 s.
+`make ci` (what CI runs) passed from a clean clone of 5c5cad9 with an empty
+HOME in 16 min 8 s, beside run r22's flow.
 
 - `signoff run signoff/keelung_bpu.toml --only lock,design,bench,coverage,mutants`:
   all bench runs pass, coverage is 100% of the RTL's lines and branches, and
   every mutant of the draw is caught (`doc/verification.rst`).
+- `make fault-probes`: each of three one-line RTL faults (the bad-way drop's
+  entry at the queue's wrap, the local-history bypass from the record two
+  older, a bad way kept in its record) makes the workload run fail for its
+  named reason; `make fault-probes-bad` sees an
+  edit of a comment survive (`doc/verification.rst`, Fault probes).
 - The flow through legal placement, which fails on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected
   supply; each of these was provoked once.
@@ -239,15 +244,16 @@ and Python from Debian where missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks, flow to placement, early sign-off, floorplan check |
+| `make ci` | the test command: function checks, fault probes, flow to placement, early sign-off, floorplan check |
 | `make views` | the register-file macro's views at SS, TT and FF, scaled from the kit's typical view (`scripts/macro_views.py`, factors in `build/views/macro_scale.txt`) |
 | `make function` | lock, design, bench, coverage and mutants through `signoff` |
+| `make fault-probes fault-probes-bad` | the one-line RTL faults of `tests/fault_probes.toml`, each built into its own RTL copy, where each named bench run must fail for the named reason; the `-bad` target gives the script an edit of a comment, which it must report as a survivor |
 | `make flow-place` | ORFS synthesis, then our floorplan, macro, pin, grid, scan-swap and placement stages |
 | `make flow-cts flow-stitch flow-repair flow-route flow-eco flow-clock flow-final` | clock trees, scan chains, repair, routing with repair on the global route, repair on extracted parasitics and routing again, clock leaf split and last round on the routed block, Vt swaps on the worst setup paths, final database and GDS |
 | `make flow-views` | hand-off views: abstract, late and early Liberty (SS, TT, FF) and SPEF per corner, SDC by mode, netlist, GDS |
 | `make handoff` | the integrator's folder with its manifest (`doc/integration.rst`) |
 | `make handoff-place handoff-test handoff-lib-check` | the integrator's checks on that folder: placement around a tag-array stand-in, scan and BIST from the folder alone, models against the block; each `-bad` target must fail |
-| `make signoff` | everything to GDS and views, then `signoff run --record`, the floorplan and scan checks, `make checks`, `make checks-bad`, the hand-off and its checks (outside CI) |
+| `make signoff` | everything to GDS and views, then `signoff run --record`, the floorplan and scan checks, `make checks`, `make checks-bad`, the fault probes, the hand-off and its checks (outside CI) |
 | `make clock-slew hold-classes macro-activity macro-ir` | reports on a finished run: clock slew and macro offsets by mode and corner, hold buffers by class, the workload's macro accesses, drop at full macro activity |
 | `make checks` | our own scripts on the final layout (scan shift, four-state, BIST through the TAP, SLVT share) |
 | `make checks-bad` | each own script, the scan check and the floorplan check on a bad input, where each must fail |
