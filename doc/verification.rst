@@ -168,8 +168,17 @@ fails at the first frozen lookup that a write has changed.
 Results
 -------
 
+The current bench (commit 5c5cad9) passed ``signoff run --only
+lock,design,bench,coverage,mutants``: all 12 runs, 100% of lines and
+branches, and the mutant draw caught 30 of 30 over all modules and 20 of 20
+in control logic. Gate-level simulation passed all 12 runs from four start
+states on run r22's synthesized netlist; run r22 stopped before its final
+netlist, so the bench has not run on a final netlist and no whole sign-off
+has run with it (``runs/r22_bench.rst``). Release 1.3's sign-off (run r20)
+and the runs below used the bench before that commit.
+
 The release build, run r12 (release 1.1, commit 4d2cc92), ran sign-off on the
-current bench, model and RTL. All 12 bench runs above passed, with 100% of the
+bench, model and RTL of its commit. All 12 bench runs above passed, with 100% of the
 RTL's 880 lines and 400 branches covered. The mutant draw gave 30 of 30
 caught over all modules and 20 of 20 in control logic. Gate-level simulation
 passed 24 of 24 runs (the 12 runs on the synthesized and on the final

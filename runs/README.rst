@@ -238,3 +238,13 @@ this file.
      - 0 router markers; DRC and LVS passed
      - 5,471
      - 31,909 (synthesis)
+   * - ``r22_bench``
+     - 5c5cad9 (``make signoff`` from a clean clone, stopped by hand in the last clock round)
+     - release 1.3's design with the current bench: every flow figure equal to run r20's through the last clock round; gate-level simulation of the current bench passed on its synthesized netlist; no final database, sign-off or hand-off
+     - +20.6 (last round)
+     - 0
+     - +15.6 (last round)
+     - 0
+     - 0 router markers after the last round (as run r20)
+     - -
+     - 31,909 (synthesis)

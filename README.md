@@ -20,6 +20,15 @@ repeated every figure. Setup is met by
 scaling (an estimate, since the scaled view rests on the kit's typical one).
 The router left no marker, and DRC and LVS passed.
 
+The bench has grown since release 1.3 (commit 5c5cad9: the workload run's
+queue-wrap part, bad ways kept in their record, and the pair loop; the
+fault probes). The RTL, constraints and flow are unchanged. The current
+bench passes sign-off's bench, coverage and mutant checks and gate-level
+simulation on the synthesized netlist, but no whole sign-off has run with it:
+run r22 (`runs/r22_bench.rst`) matched run r20's figures through the last
+clock round (+20.6 ps, 0 markers) and was stopped there, before the final
+database.
+
 Release 1.1 (run r12) was signed off with the register-file macro timed from
 the kit's typical view under a 10% derate at every corner. The kit's own
 cells are about 1.4 to 1.55 times slower at SS than at TT, so that sign-off
@@ -199,8 +208,14 @@ HOME in 16 min 8 s, beside run r22's flow.
 - `scripts/check_floorplan.py` on the placed database (utilization over the
   L, notch keep-out, pin sides, macro orientation, routing layers).
 
+On the current bench (`runs/r22_bench.rst`): `signoff run --only
+lock,design,bench,coverage,mutants` passed (mutants 30 of 30 and 20 of 20),
+`signoff run --only gatesim` passed all 12 runs from four starts on run r22's
+synthesized netlist and could not run on the final netlist (none yet, so the
+check reads ERROR), and `+test=workload` passed `+seed=1` to `+seed=64`.
+
 Outside CI, on run r20's final database (the current design), in its build
-(`runs/r20_notch_strip.rst`):
+(`runs/r20_notch_strip.rst`), with the bench before 5c5cad9:
 
 - `make signoff` at bd876b9: views, `signoff run --record -j 8` (SIGNOFF
   PASS, `runs/r20_signoff_summary.txt`, figures in `runs/signoff.csv`), `make
